@@ -1,0 +1,151 @@
+=======================
+Rona-MXQ design review
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Rows DR-1 to DR-8 and the one finding not taken come from the
+review of the plan, and rows R2-1 to R2-3 from the review of the changes that
+answered it. Each row gives the failing case, its severity, the fix or the
+reason for none, the test or run that covers it, and its state. Sections named
+in the table are those of the Rona-MXQ specification and the Rona-MXQ
+interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 27 18 6
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+     - state
+   * - DR-1
+     - A reset of the planned length arrives in mid-tile while the row link
+       has no credit. No advance is made, the read-side clock gates pass no
+       edge and the read side keeps its state. After reset the read sequencer
+       resumes at its old step, stale valids send unreserved slots, and a
+       stale ``rd_free`` frees a buffer that still holds a tile.
+     - high
+     - Every read-side clock gate is enabled by ``adv_q`` or the slice reset.
+       The minimum reset length is derived from the reset path including that
+       edge (specification, section 6).
+     - bench run test=reset_mid, bench run test=reset_sweep
+     - open
+   * - DR-2
+     - The row write port stops returning credits. The field held in the
+       slice output register while the read side stands is sampled by the
+       free-running station every cycle and sent again each cycle, and a
+       stall across step 127 adds 128 free slots every cycle.
+     - high
+     - ``row_valid``, ``col_valid`` and ``rd_free`` are ungated registers,
+       loaded at an advance and cleared otherwise, so each is a one-cycle
+       pulse.
+     - bench run test=stalls, RTL assertions on the output credit counters
+       (at most 16) and the free slots (at most 256)
+     - open
+   * - DR-3
+     - The sender holds credits through reset and sends beat 0 in the cycle
+       ``rst_n`` rises. The registered reset still clears it, its credit is
+       lost and every later patch of the tile lands one beat early.
+     - high
+     - Every sender starts with no credit, and the block pulses ``in_credit``
+       8 times once every slice has left reset (interface, 6.3).
+     - bench run test=reset_first
+     - open
+   * - DR-4
+     - Two stochastic tiles with different seeds arrive back to back. The
+       second tile's configuration reaches the slice while the first still
+       waits for its read, so the first is rounded with the second seed and
+       the bits depend on stalls.
+     - medium
+     - The configuration, seed included, is stored with its tile buffer and
+       the seed is loaded with read step 0 of that tile.
+     - bench run test=seeds +stall=1, bench run test=seeds +stall=2
+     - open
+   * - DR-5
+     - At 133 cycles a tile the block accepts 61.6 elements per cycle, but the
+       figure was divided by 512 instead of 64 and printed 12.0% against a
+       limit of 93.75%.
+     - medium
+     - ``input_rate_pct`` is accepted data elements per cycle as a percentage
+       of 8 x ``LANES`` = 64.
+     - bench run test=workload (``FIGURE input_rate_pct``, goal at least
+       93.75)
+     - open
+   * - DR-6
+     - Four banks of 8.36 x 33.6 um in one column need 134.4 um, longer than
+       any side of an 8,400 um2 outline within 1:1.5 (112 um). A 2x2 group
+       turns the outer pair's pins against the inner pair's blockage.
+     - high
+     - Two stacks of two banks (67.2 um each) with their pin edges facing
+       each other across the write, rotation and lane-input logic.
+     - slice floorplan and placement runs (R1 slack, macro orientation check)
+     - open
+   * - DR-7
+     - A 40 um spine offers 1,458 vertical tracks on M5 and M7 for 1,172 bus
+       bits (80%), and 1,028 south pins at two-track spacing do not fit 40 um
+       of edge.
+     - high
+     - A spine of about 56 um (57% of the tracks), a die of about
+       224 x 440 um, pins spread over about 64 um of each end, and M7 over
+       the slice columns as reserve (specification, 8.3).
+     - top placement and global route runs, track use per segment in the bus
+       plan
+     - open
+   * - DR-8
+     - Sign-off counts each SRAM as its Liberty clock-pin power plus 2.0 mW,
+       so four banks draw 23 to 31 mW per slice instead of 8 mW, which the
+       1.0% slice share must carry.
+     - medium
+     - The IR budget counts SRAMs as sign-off does, each bank's clocks are
+       gated when it is not accessed, and the slice's supply pins are its M6
+       straps fed from the top grid at every crossing.
+     - sign-off IR runs of the slice and the top, with the sum of their worst
+       drops per rail against 3%
+     - open
+   * - not taken
+     - An output credit loop of about 16 cycles, counted through the lanes
+       and packers, would need more than 16 credits.
+     - none
+     - No change. An advance moves what already sits in the last read-side
+       stage into the slice output register, so the loop is about 10 cycles
+       and 16 credits cover it (specification, 5.2).
+     - bench run test=workload
+     - open
+   * - R2-1
+     - The block is reset alone while its neighbours run. The tile buffer
+       keeps the input credits it held and receives 8 more, so it can overrun
+       the buffers, and the output credits that the write port had returned
+       are lost.
+     - high
+     - Link-up outputs. While they are low the tile buffer drops its credits
+       and restarts at a tile boundary, and the write port discards its
+       partial output tile and keeps its credits. After the rise the credits
+       are returned on every link. A reset of a neighbour alone is not
+       supported.
+     - bench run test=reset_alone
+     - open
+   * - R2-2
+     - One configuration beat is followed by several stochastic tiles. If
+       every tile reloads its seed, the tiles repeat each other's random
+       numbers, and if the LFSRs step on every advance, the numbers depend on
+       stalls and empty advances.
+     - medium
+     - The seed is loaded only for the first tile after a configuration
+       beat, and a lane steps only for an element that it rounds
+       stochastically (specification, 2.5).
+     - bench run test=seeds +stall=1, bench run test=seeds +stall=2
+     - open
+   * - R2-3
+     - The new seed is applied at the advance that starts step 0 of a tile,
+       while the previous tile's last elements are still in the lanes ahead
+       of the rounding stage. They are then rounded with the new sequence.
+     - medium
+     - The load travels with step 0 and is applied when step 0 reaches the
+       rounding stage (L2), before that element is rounded.
+     - bench run test=seeds +stall=1, bench run test=seeds +stall=2
+     - open
