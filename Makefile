@@ -1,0 +1,176 @@
+# ============================================================================
+# Makefile : synthesis, layout stages and checks of Rona-MXQ
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD   ?= build
+LEVEL   ?= mxq_slice
+THREADS ?= 4
+
+include tools/tools.mk
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# Threshold flavours in use; SLVT may join while it stays under 35% of cells.
+VT ?= RVT LVT
+
+vt_tag_RVT  := R
+vt_tag_LVT  := L
+vt_tag_SLVT := SL
+
+# $(1) corner: SS or FF, $(2) threshold flavours
+cell_libs = $(foreach vt,$(2), \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+LIB_SLOW := $(strip $(call cell_libs,SS,$(VT)))
+
+# The register file has one typical view, which serves every corner.
+SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+SRAM_LEF := $(LEF_DIR)/fakeregfile_128x64.lef
+
+# Repair in layout may pick any flavour, so the equivalence check knows all.
+LIB_EQUIV := $(strip $(call cell_libs,SS,RVT LVT SLVT)) $(SRAM_LIB)
+
+TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt_tag_$(vt))_1x_220121a.lef)
+
+# Cells that synthesis and repair must not use. Every flop needs a scan twin
+# for the swap after the floorplan, so DFFHQx4, the falling-edge and
+# asynchronous flops and the latches are barred. Scan flops and clock gates
+# only enter by the swap or by instantiation.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Slow view of the hardened slice for the top's synthesis, once one exists.
+SLICE_LIB ?= $(wildcard $(BUILD)/mxq_slice/views/mxq_slice_slow.lib)
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+MODEL_FILES := $(sort $(wildcard model/*.v model/*.sv))
+
+export THREADS PLATFORM_DIR LIB_SLOW LIB_EQUIV SRAM_LIB SRAM_LEF TECH_LEF CELL_LEFS
+export DONT_USE_CELLS SLICE_LIB RTL_FILES
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# A stage runs again only when the content of its inputs changes. The hash
+# of those inputs and of the kit settings is kept beside the result, and a
+# stage whose hash matches is skipped whatever the files' dates.
+# $(1) level, $(2) stage, $(3) inputs, $(4) result, $(5) command
+define stage
+	@mkdir -p $(dir $(4))
+	@hash=$$({ for file in $(3); do sha256sum < $$file || exit 1; done; echo '$(KIT_SETTINGS)'; } \
+	        | sha256sum | cut -c1-64) || exit 1; \
+	stamp=$(basename $(4)).sha256; \
+	if [ -s $(4) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	    echo "$(1) $(2): inputs unchanged, $(4) kept"; \
+	else \
+	    rm -f $$stamp; \
+	    echo "$(1) $(2): running"; \
+	    $(5) && echo $$hash > $$stamp; \
+	fi
+endef
+
+KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)
+
+STAGES := floorplan place cts route finish
+
+level_slice := mxq_slice
+level_top   := rona_mxq
+
+# $(1) level, $(2) stage
+result = $(BUILD)/$(1)/$(2)/$(1).$(if $(filter synth,$(2)),v,odb)
+
+# Scripts of other stages are left out, so that an edit reruns its own stage
+# and those after it.
+flow_files   = $(sort $(shell find flow -type f 2>/dev/null))
+stage_files  = $(foreach level,mxq_slice rona_mxq,$(foreach stage,$(STAGES),flow/$(level)/$(stage).tcl))
+shared_files = $(filter-out $(stage_files),$(flow_files))
+
+# The top's layout reads the slice's abstract and views.
+block_views_rona_mxq = $(sort $(wildcard $(BUILD)/mxq_slice/views/*.lef $(BUILD)/mxq_slice/views/*.lib))
+
+synth_inputs = $(RTL_FILES) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk \
+               $(if $(filter rona_mxq,$(1)),$(SLICE_LIB))
+
+# $(1) level, $(2) stage, $(3) previous stage
+stage_inputs = $(call result,$(1),$(3)) flow/$(1)/$(2).tcl $(shared_files) \
+               $(sort $(wildcard constraints/$(1).*.sdc)) tools/tools.mk $(block_views_$(1))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+.PHONY: synth synth-slice synth-top
+
+synth: synth-slice synth-top
+
+synth-slice synth-top: synth-%:
+	$(call stage,$(level_$*),synth,$(call synth_inputs,$(level_$*)),$(call result,$(level_$*),synth), \
+	  $(call synth_cmd,$(level_$*),$(BUILD)/$(level_$*)/synth))
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# $(1) slice or top, $(2) stage, $(3) previous stage
+define layout_rule
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(3)-$(1)
+	$$(call stage,$(level_$(1)),$(2),$$(call stage_inputs,$(level_$(1)),$(2),$(3)), \
+	  $$(call result,$(level_$(1)),$(2)), \
+	  $$(call pnr_cmd,$(level_$(1)),$(2),$$(call result,$(level_$(1)),$(3)),$$(call result,$(level_$(1)),$(2))))
+endef
+
+previous_floorplan := synth
+previous_place     := floorplan
+previous_cts       := place
+previous_route     := cts
+previous_finish    := route
+
+$(foreach part,slice top,$(foreach stage,$(STAGES),$(eval $(call layout_rule,$(part),$(stage),$(previous_$(stage))))))
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: equiv lint
+
+short_mxq_slice := slice
+short_rona_mxq  := top
+
+# The synthesized netlist is proved against the RTL, and the netlist of the
+# last layout database, if there is one, against the synthesized netlist.
+last_db       = $(lastword $(wildcard $(foreach stage,$(STAGES),$(call result,$(LEVEL),$(stage)))))
+equiv_netlist = $(BUILD)/$(LEVEL)/equiv/$(LEVEL).v
+
+equiv: synth-$(short_$(LEVEL))
+	@mkdir -p $(BUILD)/$(LEVEL)/equiv
+	@echo "$(LEVEL) equivalence: $(or $(last_db),$(call result,$(LEVEL),synth)) against the RTL"
+	@$(if $(last_db),$(call netlist_cmd,$(last_db),$(equiv_netlist)))
+	@$(call equiv_cmd,$(LEVEL),$(call result,$(LEVEL),synth),$(if $(last_db),$(equiv_netlist)),$(BUILD)/$(LEVEL)/equiv/run)
+
+# The scan inputs stay unread until the chains are stitched after the
+# floorplan, so that warning is waived for them alone.
+lint:
+	@mkdir -p $(BUILD)/lint
+	@echo '`verilator_config' > $(BUILD)/lint/waivers.vlt
+	@echo "lint_off -rule UNUSEDSIGNAL -file \"*\" -match \"*'scan_in'*\"" >> $(BUILD)/lint/waivers.vlt
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module rona_mxq \
+	  $(BUILD)/lint/waivers.vlt $(RTL_FILES) $(MODEL_FILES)

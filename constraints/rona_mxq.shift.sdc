@@ -1,0 +1,68 @@
+# ============================================================================
+# rona_mxq.shift.sdc : scan shift mode constraints of the top
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift mode holds scan_en high, so every scan flop takes its chain input and
+# every clock gate is open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Budgets count from the mean clock arrival at the registers.
+set outside [at_mean_arrival clk]
+
+# West scan chains and reset
+set west_inputs [get_ports {rst_n scan_in}]
+set_input_delay  {*}$outside -max 4000 $west_inputs
+set_input_delay  {*}$outside -min 0    $west_inputs
+
+set_output_delay {*}$outside -max 4000 [get_ports scan_out]
+set_output_delay {*}$outside -min 0    [get_ports scan_out]
+
+# South input link
+set south_inputs [get_ports {in_valid in_type in_data}]
+set_input_delay  {*}$outside -max 4000 $south_inputs
+set_input_delay  {*}$outside -min 0    $south_inputs
+
+set south_outputs [get_ports {in_credit in_link_up}]
+set_output_delay {*}$outside -max 4000 $south_outputs
+set_output_delay {*}$outside -min 0    $south_outputs
+
+# North output links
+set north_inputs [get_ports {out_row_credit out_col_credit}]
+set_input_delay  {*}$outside -max 4000 $north_inputs
+set_input_delay  {*}$outside -min 0    $north_inputs
+
+set north_outputs [get_ports {out_row_valid out_row_data out_row_scale out_row_mask out_row_link_up
+                              out_col_valid out_col_data out_col_scale out_col_mask out_col_link_up}]
+set_output_delay {*}$outside -max 4000 $north_outputs
+set_output_delay {*}$outside -min 0    $north_outputs
