@@ -1,0 +1,142 @@
+# ============================================================================
+# stage.tcl : reading, saving and reporting a flow stage
+# ============================================================================
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_build [file normalize [flow_env FLOW_BUILD [file join $flow_root build]]]
+set flow_in    [flow_env FLOW_IN ""]
+set flow_out   [flow_env FLOW_OUT ""]
+set report_dir [file dirname [file normalize [expr {$flow_out eq "" ? "." : $flow_out}]]]
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Design, constraints and parasitics
+# ----------------------------------------------------------------------------
+
+# A stage starts from the netlist (floorplan) or from the previous database.
+proc flow_read_design {} {
+  global flow_in tech_lef cell_lefs sram_lef block_lefs design_name
+  global dont_use_cells flow_root
+
+  if {$flow_in eq "" || ![file exists $flow_in]} {
+    error "FLOW_IN does not name a netlist or database: '$flow_in'"
+  }
+  if {[file extension $flow_in] eq ".odb"} {
+    uplevel #0 [list source [file join $flow_root flow common views.tcl]]
+    read_db $flow_in
+  } else {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+      read_lef $lef
+    }
+    read_lef $sram_lef
+    foreach lef $block_lefs {
+      read_lef $lef
+    }
+    uplevel #0 [list source [file join $flow_root flow common views.tcl]]
+    read_verilog $flow_in
+    link_design $design_name
+  }
+
+  uplevel #0 [list source [file join $flow_root flow common rc.tcl]]
+  flow_read_constraints
+  set_dont_use $dont_use_cells
+}
+
+# Port budgets count from the tree's mean arrival once ::clock_tree_built is
+# set, so a stage reads the constraints again after building the tree.
+proc flow_read_constraints {} {
+  global sdc_file
+  if {![file exists $sdc_file]} {
+    error "constraints not found: $sdc_file"
+  }
+  read_sdc $sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Extracted parasitics reach timing through a SPEF beside the stage's result.
+proc flow_extract {} {
+  global platform_dir flow_out
+  set spef [file rootname $flow_out].spef
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef $spef
+  read_spef $spef
+}
+
+# ----------------------------------------------------------------------------
+# Stage results
+# ----------------------------------------------------------------------------
+
+# Cells added by the stage get their supplies before the database is written.
+proc flow_write_stage {} {
+  global flow_out
+  if {$flow_out eq ""} {
+    error "FLOW_OUT is not set"
+  }
+  global_connect
+  file mkdir [file dirname $flow_out]
+  write_db $flow_out
+  write_def [file rootname $flow_out].def
+}
+
+proc flow_stage_name {} {
+  global flow_out
+  return [file tail [file dirname $flow_out]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing reports
+# ----------------------------------------------------------------------------
+
+# Registers of one unit, whether the netlist is flat (u_unit.name) or not.
+proc flow_unit_registers {unit} {
+  set registers {}
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[string match "${unit}.*" $name] || [string match "${unit}/*" $name]} {
+      lappend registers $cell
+    }
+  }
+  return $registers
+}
+
+proc flow_report_timing {stage} {
+  global report_dir
+  set file [file join $report_dir ${stage}_timing.rpt]
+  file delete [file join $report_dir ${stage}_paths.rpt]
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_worst_slack -max > $file
+  report_tns >> $file
+  report_worst_slack -min >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded >> $file
+  report_checks -path_delay min -group_path_count 5 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Worst path of a named group, printed to the log and kept in the stage's file
+proc flow_report_path {title args} {
+  global report_dir
+  set file [file join $report_dir [flow_stage_name]_paths.rpt]
+  set paths [find_timing_paths -path_delay max {*}$args]
+  if {[llength $paths] == 0} {
+    puts [format "path %-44s none" $title]
+    return
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  puts [format "path %-44s slack %8.2f" $title $slack]
+  set stream [open $file a]
+  puts $stream "==== $title"
+  close $stream
+  report_checks -path_delay max {*}$args -fields {slew cap fanout} >> $file
+}

@@ -1,0 +1,42 @@
+# ============================================================================
+# cts.tcl : slice clock tree and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+flow_read_design
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable
+set ::clock_tree_built 1
+flow_read_constraints
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+flow_report_timing cts
+report_clock_skew >> [file join $report_dir cts_timing.rpt]
+
+flow_write_stage

@@ -1,0 +1,66 @@
+# ============================================================================
+# setup.tcl : slice settings by stage
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join $flow_root flow common stage.tcl]
+
+set design_name mxq_slice
+set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints mxq_slice.func.sdc]]
+set block_lefs  {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts cells with their scan twins, taps and SRAMs over the core.
+set core_utilization 0.56
+set core_aspect      1.30
+set core_margin      1.08
+
+# Two stacks of two banks on the east side, pin edges facing across a channel.
+set sram_channel     20.0
+set macro_halo       2.0
+set macro_grid_y     2.16
+
+# The SRAM pins are reached by M3 vias. Each stack sits so that the nearest M3
+# track lies just outside its pin edge, which keeps those vias clear of the
+# supply bars behind the pins.
+set pin_track_offset 0.009
+set pin_track_pitch  0.036
+
+# ----------------------------------------------------------------------------
+# Pins, grid and routing
+# ----------------------------------------------------------------------------
+
+set pin_edge          left
+set pin_layer         M4
+set supply_pin_layer  M6
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer   M4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains      4
+set scan_first_chain 0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density_margin 0.08
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set hold_margin 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}

@@ -1,0 +1,86 @@
+# ============================================================================
+# setup.tcl : top settings by stage
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join $flow_root flow common stage.tcl]
+
+set design_name rona_mxq
+set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints rona_mxq.func.sdc]]
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+
+set block_master     mxq_slice
+set block_view_dir   [flow_env FLOW_BLOCK_VIEWS [file join $flow_build mxq_slice finish]]
+set block_lefs       [list [file join $block_view_dir $block_master.lef]]
+set block_libs(slow) [list [file join $block_view_dir ${block_master}_slow.lib]]
+set block_libs(fast) [list [file join $block_view_dir ${block_master}_fast.lib]]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Two columns of four slices, the west column mirrored, with the spine between
+set block_columns  2
+set block_rows     4
+set spine_width    56.0
+set channel_width  4.0
+set core_margin    1.08
+set block_halo_x   1.08
+set block_halo_y   0.54
+
+# Slice pins sit on M4 and M6 tracks only if every slice starts on this grid.
+set block_grid_y   0.192
+
+# Fences of the stations, input register and output registers. Repair
+# buffers join no fence, so the strips between fences are left free.
+set input_units    {u_in_port}
+set output_units   {u_out_row u_out_col}
+set station_units  {u_dn_station u_up_station}
+set end_share      0.25
+set station_share  0.30
+
+# ----------------------------------------------------------------------------
+# Pins, grid and routing
+# ----------------------------------------------------------------------------
+
+# No horizontal signal layer crosses a slice, so the south and north pins stay
+# within the spine, on three layers, and the west pins sit in the channels.
+set edge_pin_layers    {M3 M5 M7}
+set side_pin_layers    {M4 M6}
+set clock_pin_layer    M4
+set supply_pin_layer   M9
+set min_routing_layer  M2
+set max_routing_layer  M7
+set min_clock_layer    M4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 31 run through the slices; the top's own flops form 32 to 35.
+set scan_chains      4
+set scan_first_chain 32
+set block_chains     4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density_margin 0.10
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set hold_margin 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The spine's vertical buses run on M5 and M7, which carry few cell pins, so
+# they keep more of their tracks than the lower layers.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.25 M7 0.10}
