@@ -30,8 +30,10 @@ module mxq_reset_ctrl (
     end
 
     // Link-up levels
+    // They take the reset from the pin, so the links fall at the first edge
+    // that samples rst_n low.
     always_ff @(posedge clk) begin
-        if (!rst_n_q) begin
+        if (!rst_n) begin
             in_link_up_q      <= 1'b0;
             out_row_link_up_q <= 1'b0;
             out_col_link_up_q <= 1'b0;
