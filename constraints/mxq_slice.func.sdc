@@ -66,7 +66,10 @@ set_load 11 [all_outputs]
 #
 #   input delay, min    station clock to output, fast, derated     56 ps
 #                       station clock early                       -30 ps
-#                       need 26 ps, budget                         20 ps
+#                       need 26 ps, budget                          0 ps
+#
+# The minimum input delay is 0 rather than 20 ps because shift mode times
+# the same inputs from 0, and the flow repairs hold in functional mode.
 #
 #   output delay, max   60 um of wire, slow, derated               12 ps
 #                       station setup, slow, derated               40 ps
@@ -83,7 +86,7 @@ set outside [at_mean_arrival clk]
 # Down station
 set down_inputs [get_ports {rst_n in_valid in_type in_data rd_adv}]
 set_input_delay  {*}$outside -max 400 $down_inputs
-set_input_delay  {*}$outside -min 20  $down_inputs
+set_input_delay  {*}$outside -min 0   $down_inputs
 
 # Up station
 set up_outputs [get_ports {rd_free row_valid row_field row_scale col_valid col_field col_scale}]

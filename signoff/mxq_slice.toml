@@ -42,7 +42,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.020, 0.400]
+input_ns  = [0.0, 0.400]
 output_ns = [-0.040, 0.350]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 11

@@ -18,6 +18,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 set ::clock_tree_built 1
 flow_read_constraints
 
+# Scan ports are timed as in placement, so that hold repair covers the
+# shift paths from scan_in.
+unset_case_analysis [get_ports {scan_en scan_in}]
+set_input_delay -clock clk -max 400 [get_ports scan_in]
+set_input_delay -clock clk -min 0   [get_ports scan_in]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -37,6 +37,19 @@ global_placement -timing_driven -density $density
 source [file join $flow_root flow scan stitch.tcl]
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold the scan ports by case analysis, and a port
+# under case analysis gets no buffer. The flow frees them and times scan_in
+# like the other inputs, so that every switching port is buffered and the
+# shift paths get hold repair.
+unset_case_analysis [get_ports {scan_en scan_in}]
+set_input_delay -clock clk -max 400 [get_ports scan_in]
+set_input_delay -clock clk -min 0   [get_ports scan_in]
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
