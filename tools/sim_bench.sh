@@ -1,0 +1,21 @@
+#!/bin/sh
+# ============================================================================
+# sim_bench.sh : every bench run in the four-state simulator
+# ============================================================================
+
+# Run from the project root. Extra arguments go to the simulator, for example
+#   --two-state=random:3 --two-state-module rona_mxq
+cache=${CACHE_DIR:-build/bench_sim}
+status=0
+for args in "+test=workload" "+test=formats" "+test=axes" "+test=special" \
+            "+test=stalls" "+test=reset_mid" "+test=reset_first" \
+            "+test=seeds +stall=1" "+test=seeds +stall=2" "+test=reset_alone" \
+            "+test=reset_sweep" "+test=config_mid"; do
+  poppy sim --threads 4 --build-threads 4 --cache "$cache" -f tb/rona_mxq_tb.f \
+    --top rona_mxq_tb "$@" $args +period_ns=0.941 > "$cache.log" 2>&1
+  rc=$?
+  result=$(grep -E '^BENCH (PASS|FAIL)' "$cache.log" | tail -1)
+  echo "$args: ${result:-no verdict} (exit $rc)"
+  [ $rc -eq 0 ] && [ "$result" = "BENCH PASS" ] || status=1
+done
+exit $status
