@@ -174,3 +174,46 @@ lint:
 	@echo "lint_off -rule UNUSEDSIGNAL -file \"*\" -match \"*'scan_in'*\"" >> $(BUILD)/lint/waivers.vlt
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module rona_mxq \
 	  $(BUILD)/lint/waivers.vlt $(RTL_FILES) $(MODEL_FILES)
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+.PHONY: check-floorplan
+
+# The last placed design of the level, else its floorplan, is held to the
+# floorplan and scan targets.
+check_def = $(lastword $(wildcard $(BUILD)/$(LEVEL)/floorplan/$(LEVEL).def $(BUILD)/$(LEVEL)/place/$(LEVEL).def))
+
+check-floorplan:
+	@test -n "$(check_def)" || { echo "FAIL no floorplan or placement of $(LEVEL) in $(BUILD)"; exit 1; }
+	FLOW_LEVEL=$(LEVEL) FLOW_IN=$(check_def) FLOW_BUILD=$(BUILD) \
+	  openroad -no_init -exit flow/check_floorplan.tcl
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: layout signoff signoff-slice signoff-top
+
+SIGNOFF_JOBS ?= 8
+
+layout: finish-slice finish-top
+
+# The slice is signed off first, because the top's check of its levels
+# reads the slice's own report.
+signoff-slice: finish-slice
+	signoff run signoff/mxq_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-top: finish-top
+	signoff run signoff/rona_mxq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Every level from its sources to GDS, both sign-off runs and the project's
+# own checks. A failure of one does not stop the others, and the target
+# fails if any failed.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory check-all || status=1; \
+	exit $$status
