@@ -935,6 +935,7 @@ module rona_mxq_tb;
   task automatic run_config_mid();
     logic [511:0] words;
     int tile;
+    int held;
     start_bench(8);
     stall_pattern = STALLS_SHORT;
     for (int s = 0; s < SLICES; s++)
@@ -974,11 +975,32 @@ module rona_mxq_tb;
     for (int s = 0; s < SLICES; s++)
       words[64 * s +: 64] = stimulus.random_config((s == 0) ? 5 : s % 5, s % 3 == 0, 1'b1, 1'b1);
     push_config(words);
-    for (int t = 0; t < 2; t++) begin
-      tile = new_tile();
-      stimulus.fill_mixed(tile);
-      push_tile(tile);
-    end
+    tile = new_tile();
+    stimulus.fill_mixed(tile);
+    push_tile(tile);
+    held = tile;
+    tile = new_tile();
+    stimulus.fill_mixed(tile);
+    push_tile(tile);
+
+    // The held tile sits in buffer 1 while the tile ahead is read out and
+    // released. Its second half and the next tile's first beat then arrive
+    // back to back, so the next tile takes its configuration while the held
+    // tile still waits for its read.
+    wait_tile_started(held + 1);
+    while (send_beat < TILE_BEATS / 2)
+      tick();
+    send_hold = 1'b1;
+    while (expected[0].size() != 0 || expected[1].size() != 0)
+      tick();
+    repeat (20)
+      tick();
+    for (int s = 0; s < SLICES; s++)
+      words[64 * s +: 64] = stimulus.random_config((s + 2) % 5, s % 3 != 0, s % 2, !(s % 2));
+    inject_tile = held;
+    inject_beat = TILE_BEATS / 2;
+    inject_words.push_back(words);
+    send_hold = 1'b0;
     drain();
   endtask
 
