@@ -179,7 +179,15 @@ lint:
 # Floorplan and scan targets
 # ============================================================================
 
-.PHONY: check-floorplan
+.PHONY: check-floorplan test-model
+
+# The model's tests run under pytest in a virtual environment of the build.
+$(BUILD)/venv/bin/pytest:
+	python3 -m venv $(BUILD)/venv
+	$(BUILD)/venv/bin/pip install --quiet pytest
+
+test-model: $(BUILD)/venv/bin/pytest
+	$(BUILD)/venv/bin/python -m pytest -q tests/test_model.py
 
 # The last placed design of the level, else its floorplan, is held to the
 # floorplan and scan targets.

@@ -42,3 +42,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Planted faults of the project's own checks
+# ----------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/bank_conflict.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_bound.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_bound.patch"
+fails = "bench"
+
+[[fault]]
+name    = "latency_skew"
+patch   = "tests/faults/latency_skew.patch"
+command = "bash tests/latency/run.sh"
+says    = "LATENCY FAIL"
+
+[[fault]]
+name    = "model_case"
+patch   = "tests/faults/model_case.patch"
+command = "make test-model"
+says    = "FAILED tests/test_model.py::test_case_file[element_e4m3.txt]"
