@@ -26,10 +26,6 @@ set_timing_derate -late  1.05 -net_delay
 # scan_en as their test enable, so they are timed on their functional enables.
 set_case_analysis 0 [get_ports scan_en]
 
-# With scan_en low every scan flop captures its functional input, so nothing
-# that enters on the chain inputs is captured in this mode.
-set_case_analysis 0 [get_ports scan_in]
-
 # ============================================================================
 # Drivers and loads
 # ============================================================================
@@ -44,9 +40,11 @@ set_load 10 [all_outputs]
 # Budgets count from the mean clock arrival at the registers.
 set outside [at_mean_arrival clk]
 
-# West reset
-set_input_delay  {*}$outside -max 425 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+# West reset and chain inputs. Each chain input enters a register beside its
+# pin, which takes it in either mode.
+set west_inputs [get_ports {rst_n scan_in}]
+set_input_delay  {*}$outside -max 425 $west_inputs
+set_input_delay  {*}$outside -min 0   $west_inputs
 
 # West scan outputs
 set_output_delay {*}$outside -max 470 [get_ports scan_out]

@@ -124,16 +124,36 @@ proc net_loads {net} {
   return [list $pins $ports]
 }
 
+# The register that a scan port's net reaches on its D pin, and that
+# register's output net, or two empty strings
+proc port_register {net} {
+  lassign [net_loads $net] pins ports
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [regexp {^scan_(in|out)_reg_\d+$} [$inst getName]]} {
+      return [list $inst [[$inst findITerm QN] getNet]]
+    }
+  }
+  return [list "" ""]
+}
+
 # Follows a chain from its scan_in port through SI and QN to its scan_out
-# port, and returns the flops in order, or an error text.
+# port, and returns the flops in order, or an error text. At the top the
+# port registers at both ends are passed over.
 proc trace_chain {index} {
-  global block
+  global block level
   set in_port  [$block findBTerm "scan_in\[$index\]"]
   set out_port [$block findBTerm "scan_out\[$index\]"]
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     return [list error "no scan_in\[$index\] or scan_out\[$index\] port"]
   }
   set net [$in_port getNet]
+  if {$level eq "rona_mxq"} {
+    lassign [port_register $net] register net
+    if {$register eq ""} {
+      return [list error "no register behind scan_in\[$index\]"]
+    }
+  }
   set flops {}
   while {1} {
     if {$net eq "NULL"} {
@@ -142,6 +162,16 @@ proc trace_chain {index} {
     lassign [net_loads $net] pins ports
     if {[lsearch -exact $ports $out_port] >= 0} {
       return [list ok $flops]
+    }
+    if {$level eq "rona_mxq"} {
+      lassign [port_register $net] register out_net
+      if {$register ne "" && [string match scan_out_reg_* [$register getName]]} {
+        lassign [net_loads $out_net] pins ports
+        if {[lsearch -exact $ports $out_port] >= 0} {
+          return [list ok $flops]
+        }
+        return [list error "[$register getName] does not reach scan_out\[$index\]"]
+      }
     }
     set next {}
     foreach iterm $pins {
@@ -532,13 +562,29 @@ if {$level eq "rona_mxq"} {
       set number [expr {$index * $block_chains + $chain}]
       set in_pin  [$slice findITerm "scan_in\[$chain\]"]
       set out_pin [$slice findITerm "scan_out\[$chain\]"]
-      lassign [net_loads [[$block findBTerm "scan_in\[$number\]"] getNet]] pins ports
-      if {[lsearch -exact $pins $in_pin] < 0} {
-        lappend wrong "scan_in\[$number\]"
+      set net [[$block findBTerm "scan_in\[$number\]"] getNet]
+      if {$stage ne "floorplan"} {
+        lassign [port_register $net] register net
       }
-      lassign [net_loads [$out_pin getNet]] pins ports
-      if {[lsearch -exact $ports [$block findBTerm "scan_out\[$number\]"]] < 0} {
+      if {$net eq ""} {
+        lappend wrong "scan_in\[$number\]"
+      } else {
+        lassign [net_loads $net] pins ports
+        if {[lsearch -exact $pins $in_pin] < 0} {
+          lappend wrong "scan_in\[$number\]"
+        }
+      }
+      set net [$out_pin getNet]
+      if {$stage ne "floorplan"} {
+        lassign [port_register $net] register net
+      }
+      if {$net eq ""} {
         lappend wrong "scan_out\[$number\]"
+      } else {
+        lassign [net_loads $net] pins ports
+        if {[lsearch -exact $ports [$block findBTerm "scan_out\[$number\]"]] < 0} {
+          lappend wrong "scan_out\[$number\]"
+        }
       }
     }
   }
@@ -550,17 +596,37 @@ if {$level eq "rona_mxq"} {
 # ----------------------------------------------------------------------------
 
 set plain {}
+set port_registers {}
 set scan_flops 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
   if {[string match SDF* $name]} {
     incr scan_flops
+  } elseif {[regexp {^scan_(in|out)_reg_\d+$} [$inst getName]]} {
+    lappend port_registers $inst
   } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
     lappend plain [$inst getName]
   }
 }
 rule scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, [llength $plain] plain storage cells [lrange $plain 0 2]"
+
+# The top's scan port registers sit beside the west pins
+set port_register_reach 15.0
+if {$level eq "rona_mxq" && $stage ne "floorplan"} {
+  set chain_total [expr {$block_columns * $block_rows * $block_chains + $scan_chains}]
+  set far {}
+  foreach inst $port_registers {
+    regexp {^scan_(in|out)_reg_(\d+)$} [$inst getName] -> side index
+    set pin_y [pin_center_y [$block findBTerm "scan_${side}\[$index\]"]]
+    lassign [$inst getLocation] x y
+    if {[microns $x] > $port_register_reach || abs([microns $y] - $pin_y) > $port_register_reach} {
+      lappend far [$inst getName]
+    }
+  }
+  rule port_registers [expr {[llength $port_registers] == 2 * $chain_total && [llength $far] == 0}] \
+    "[llength $port_registers] of [expr {2 * $chain_total}], [llength $far] over $port_register_reach um from their pins [lrange $far 0 2]"
+}
 
 if {$stage ne "floorplan"} {
   set covered 0

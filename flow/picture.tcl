@@ -19,5 +19,10 @@ foreach lef $block_lefs {
 read_def $flow_in
 
 # The grid hides the cells, so supply nets are left out of the picture.
-save_image -width [flow_env FLOW_PICTURE_WIDTH 1400] \
+# FLOW_PICTURE_AREA, four numbers in microns, narrows it to a window.
+set area {}
+if {[flow_env FLOW_PICTURE_AREA ""] ne ""} {
+  set area [list -area $::env(FLOW_PICTURE_AREA)]
+}
+save_image -width [flow_env FLOW_PICTURE_WIDTH 1400] {*}$area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $flow_out

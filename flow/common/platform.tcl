@@ -28,8 +28,9 @@ set sram_lef    [file join $lef_dir ${sram_master}.lef]
 set sram_lib    [file join $lib_dir ${sram_master}.lib]
 
 # Liberty groups per corner, one file per group and threshold voltage
-set corner_process(slow) SS
-set corner_process(fast) FF
+set corner_process(slow)    SS
+set corner_process(typical) TT
+set corner_process(fast)    FF
 set liberty_groups {
   AO     211120 .lib.gz
   INVBUF 220122 .lib.gz
@@ -61,6 +62,9 @@ set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASR*
 }
 
+# Delay cells, barred with the other weak cells and freed for hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Scan twins of the plain flops (same drive, same threshold voltage)
 set scan_twins {
   DFFHQNx1 SDFHx1
@@ -72,7 +76,12 @@ set scan_twins {
 }
 
 # ----------------------------------------------------------------------------
-# Tracks
+# Tracks and layout
 # ----------------------------------------------------------------------------
 
 set track_file [file join $platform_dir openRoad make_tracks.tcl]
+set layer_map  [file join $platform_dir KLayout asap7.lyt]
+set cell_gds   {}
+foreach tag $vt_tags {
+  lappend cell_gds [file join $platform_dir gds asap7sc7p5t_28_${tag}_220121a.gds]
+}

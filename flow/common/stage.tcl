@@ -71,6 +71,15 @@ proc flow_extract {} {
   read_spef $spef
 }
 
+# Hold repair may take the delay cells, which are barred everywhere else. One
+# of them stands for some four buffers on a path that misses by 50 ps.
+proc flow_repair_hold {margin} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_cells
+}
+
 # ----------------------------------------------------------------------------
 # Stage results
 # ----------------------------------------------------------------------------
@@ -139,4 +148,25 @@ proc flow_report_path {title args} {
   puts $stream "==== $title"
   close $stream
   report_checks -path_delay max {*}$args -fields {slew cap fanout} >> $file
+}
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# KLayout streams the stage's DEF with the platform's layer map and fills the
+# cells from their GDS. The register file has no layout, so its cell stays
+# empty.
+proc flow_write_gds {block_gds} {
+  global flow_out flow_root layer_map tech_lef cell_lefs sram_lef block_lefs cell_gds sram_master
+  set command [list [flow_env PYTHON_EXE python3] [file join $flow_root flow common gds.py] \
+                 --def [file rootname $flow_out].def --out [file rootname $flow_out].gds \
+                 --tech $layer_map --allow-empty $sram_master]
+  foreach lef [concat [list $tech_lef] $cell_lefs [list $sram_lef] $block_lefs] {
+    lappend command --lef $lef
+  }
+  foreach gds [concat $cell_gds $block_gds] {
+    lappend command --gds $gds
+  }
+  exec {*}$command >@ stdout 2>@ stderr
 }

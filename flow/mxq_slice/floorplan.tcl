@@ -16,9 +16,8 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
-proc snap_to_track {value offset} {
-  global pin_track_pitch
-  return [expr {floor(($value - $offset) / $pin_track_pitch + 1e-9) * $pin_track_pitch + $offset}]
+proc snap_to_track {value offset pitch} {
+  return [expr {floor(($value - $offset) / $pitch + 1e-9) * $pitch + $offset}]
 }
 
 # ----------------------------------------------------------------------------
@@ -63,6 +62,17 @@ set core_height [expr {$core_area / $core_width}]
 
 set core_height [snap_up $core_height [expr {2 * $row_height}]]
 set core_width  [snap_up [expr {$core_area / $core_height}] $site_width]
+
+# The core grows by whole sites until the east stack, on its own track grid,
+# ends less than a site short of the core's east edge.
+while {1} {
+  set core_x1 [expr {$core_margin + $core_width}]
+  set east_x  [snap_to_track [expr {$core_x1 - $sram_width}] $stack_track_offset $stack_track_pitch]
+  if {$core_x1 - $east_x - $sram_width < $site_width - 1e-6} {
+    break
+  }
+  set core_width [expr {$core_width + $site_width}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -101,8 +111,9 @@ set stack_y [snap_down [expr {($core_y0 + $core_y1) / 2 - $sram_height}] $macro_
 
 # The east stack is R0 with its pins facing west, the west stack mirrored.
 # The nearest M3 track runs 1 nm outside each stack's pin edge.
-set east_x [snap_to_track [expr {$core_x1 - $sram_width}] [expr {$pin_track_offset + 0.001}]]
-set west_edge [snap_to_track [expr {$east_x - $sram_channel}] [expr {$pin_track_offset - 0.001}]]
+set east_x [snap_to_track [expr {$core_x1 - $sram_width}] $stack_track_offset $stack_track_pitch]
+set west_edge [snap_to_track [expr {$east_x - $sram_channel}] [expr {$pin_track_offset - 0.001}] \
+                 $pin_track_pitch]
 set west_x [expr {$west_edge - $sram_width}]
 set stacks [list \
   [list $west_x MY [lindex $banks 0] [lindex $banks 1]] \

@@ -29,6 +29,12 @@ set macro_grid_y     2.16
 set pin_track_offset 0.009
 set pin_track_pitch  0.036
 
+# M3 and M5 tracks repeat together every 0.144 um. At this phase no M5 track
+# ends over the east stack's supply bars, where the router's pin vias shorted
+# to them at the phase one M3 track further west.
+set stack_track_pitch  0.144
+set stack_track_offset 0.046
+
 # ----------------------------------------------------------------------------
 # Pins, grid and routing
 # ----------------------------------------------------------------------------

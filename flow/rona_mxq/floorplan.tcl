@@ -189,11 +189,14 @@ for {set row 0} {$row < $block_rows} {incr row} {
     lappend units $unit$row
   }
   set y [lindex $row_y $row]
-  unit_fence row$row $units $fence_x0 [expr {$y + $margin}] $fence_x1 [expr {$y + $slice_height - $margin}]
+  unit_fence row$row $units [expr {$fence_x0 + $station_inset}] [expr {$y + $margin}] \
+    [expr {$fence_x1 - $station_inset}] [expr {$y + $slice_height - $margin}]
 }
 unit_fence output $output_units $fence_x0 \
   [expr {[lindex $row_y end] + (1.0 - $end_share) * $slice_height}] $fence_x1 \
   [expr {$die_height - $core_margin}]
+
+join_fences
 
 # ----------------------------------------------------------------------------
 # Scan flops

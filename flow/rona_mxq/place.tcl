@@ -36,13 +36,17 @@ puts [format "placement density %.3f" $density]
 global_placement -timing_driven -density $density
 
 source [file join $flow_root flow scan stitch.tcl]
+source [file join $flow_root flow scan port_registers.tcl]
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own.
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
+join_fences
 detailed_placement
 check_placement -verbose
 
@@ -52,6 +56,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 flow_report_timing place
+
+flow_report_path "scan port registers to scan_out" -to [get_ports scan_out*]
 
 set last_row [expr {$block_rows - 1}]
 flow_report_path "input register to row $last_row down station" \

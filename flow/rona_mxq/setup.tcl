@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common platform.tcl]
 source [file join $flow_root flow common stage.tcl]
+source [file join [file dirname [info script]] fences.tcl]
 
 set design_name rona_mxq
 set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints rona_mxq.func.sdc]]
@@ -13,10 +14,12 @@ set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints rona_mxq.fu
 # ----------------------------------------------------------------------------
 
 set block_master     mxq_slice
-set block_view_dir   [flow_env FLOW_BLOCK_VIEWS [file join $flow_build mxq_slice finish]]
+set block_view_dir   [flow_env FLOW_BLOCK_VIEWS [file join $flow_build mxq_slice views]]
 set block_lefs       [list [file join $block_view_dir $block_master.lef]]
-set block_libs(slow) [list [file join $block_view_dir ${block_master}_slow.lib]]
-set block_libs(fast) [list [file join $block_view_dir ${block_master}_fast.lib]]
+set block_gds        [list [file join $flow_build mxq_slice finish $block_master.gds]]
+foreach corner {slow typical fast} {
+  set block_libs($corner) [list [file join $block_view_dir ${block_master}_$corner.lib]]
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -42,6 +45,10 @@ set station_units  {u_dn_station u_up_station}
 set end_share      0.25
 set station_share  0.30
 
+# The station fences keep clear of the slices' pin edges, where the wires to
+# the pins turn from the spine's vertical tracks.
+set station_inset  3.0
+
 # ----------------------------------------------------------------------------
 # Pins, grid and routing
 # ----------------------------------------------------------------------------
@@ -61,9 +68,10 @@ set min_clock_layer    M4
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 31 run through the slices; the top's own flops form 32 to 35.
-set scan_chains      4
-set scan_first_chain 32
-set block_chains     4
+set scan_chains        4
+set scan_first_chain   32
+set block_chains       4
+set scan_port_register DFFHQNx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -71,11 +79,30 @@ set block_chains     4
 
 set place_density_margin 0.10
 
+# Extracted slews on the longest nets came out up to 16 % over the estimates.
+set slew_margin 20
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-set hold_margin 10
+# The tree's repair keeps a margin for the wires to come. After global
+# routing the margin is just under zero, because any margin there has the
+# router's repair pad some 1,700 ends that meet hold narrowly, for coupling
+# that the extracted sign-off timing covers.
+set hold_margin       15
+set route_hold_margin -1
+
+# The trunk's buffers, the first beside the clock pin
+set trunk_buffer     BUFx12_ASAP7_75t_R
+set trunk_pin_offset 1.5
+set clock_max_skew   10
+
+# Small leaf clusters keep each station's registers within a few ps, which
+# brought stations and their slices' registers within 16 ps at every corner,
+# against 31 with the builder's own clusters.
+set clock_cluster_size     10
+set clock_cluster_diameter 20
 
 # ----------------------------------------------------------------------------
 # Routing

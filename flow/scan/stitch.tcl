@@ -138,5 +138,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     scan_remove_dead $block $old_net
   }
   $out_port connect $net
+  set scan_chain_flops($index) [llength $order]
   puts [format "scan chain %2d: %5d flops" $index [llength $order]]
 }
+
+# ----------------------------------------------------------------------------
+# Chain report
+# ----------------------------------------------------------------------------
+
+set stream [open [file join $report_dir scan_chains.rpt] w]
+puts $stream [format "%-6s %6s" chain flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set index [expr {$scan_first_chain + $chain}]
+  puts $stream [format "%-6d %6d" $index $scan_chain_flops($index)]
+}
+close $stream
