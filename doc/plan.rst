@@ -486,6 +486,11 @@ to 31 mW per slice instead of 8 mW, so each bank's clocks are gated when it is
 not accessed, and the slice's supply pins are its M6 straps, fed from the top
 grid at every crossing, which keeps the slice's own drop local.
 
+The chip's bumps stand on a 40 um grid over the block, with VDD and VSS
+alternating like a checkerboard, so each rail has a bump every 56.6 um on the
+diagonal. The top grid is fed at these bumps alone, each on the nearest M9
+strap of its own net, and sign-off takes them as the supplies' sources.
+
 8.5 Cells
 ---------
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # rona_mxq.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/rona_mxq.limits.toml"
+include = ["signoff/rona_mxq.limits.toml", "signoff/rona_mxq.bumps.toml"]
 design  = "design.json"
 patience = 4
 

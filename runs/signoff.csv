@@ -1,0 +1,15 @@
+name,figure,value
+mxq_slice,bench_cycles,2097
+mxq_slice,bench_input_rate_pct,96.17
+mxq_slice,cell_area_um2,3708.6
+mxq_slice,core_area_um2,8196.53
+mxq_slice,die_area_um2,8595.9
+mxq_slice,excepted_endpoints,0
+mxq_slice,exceptions,3
+mxq_slice,hold_slack_ns,0.008181
+mxq_slice,period_ns,0.941
+mxq_slice,power_mw,37.1254
+mxq_slice,setup_slack_ns,0.032751
+mxq_slice,synth_cells,20670
+mxq_slice,timed_endpoints,21288
+mxq_slice,wire_length_um,138086
