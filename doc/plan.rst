@@ -447,9 +447,11 @@ the outline is found as below.
    H >= 67.2 um + halos    (one stack of two banks)
 
 The figure is set from the first synthesis. The first estimate, 25,000 cells,
-gives about 8,400 um2 (for example 80 x 105 um). No outline of that area with an
+gave about 8,400 um2 (for example 80 x 105 um). No outline of that area with an
 aspect within 1:1.5 has a side over 112 um, which is why the banks are in two
-stacks.
+stacks. The synthesized slice (run r01) has 3,415 um2 of cells with their scan
+flops, which gives a core of 79.0 x 103.7 um at an aspect of 1.31 and 56.0%
+utilization, inside an outline of 81.2 x 105.8 um.
 
 8.3 Spine and pin edges
 -----------------------
@@ -494,10 +496,18 @@ strap of its own net, and sign-off takes them as the supplies' sources.
 8.5 Cells
 ---------
 
-The estimate is 25,000 cells per slice (mostly lanes and packers) and 14,000
-at the top (stations, configuration decoder, output merge), 214,000 in all.
-The specification's limits plan 50,000 cells per slice and 28,000 at the top,
-and the first synthesis will settle the figure.
+The first estimate was 25,000 cells per slice (mostly lanes and packers) and
+14,000 at the top (stations, configuration decoder, output merge), 214,000 in
+all. The first synthesis (run r01) gave 20,674 cells per slice with
+``LANES`` = 8, and 9,031 at the top, so about 175,000 in all. ``LANES`` stays
+at 8, because 4 lanes per axis would take the slice further from the
+estimate and halve the throughput. The planned size is therefore 20,700
+cells per slice and 9,000 at the top. Both counts are lower than estimated
+because the lanes need no multiplier and the packers share one barrel
+shifter per sub-packer, and because the top's stations are plain registers
+with few gates between them. The specification's limits plan 50,000 cells
+per slice and 28,000 at the top, and the synthesized netlists stay well
+inside 1.5 times those figures.
 
 8.6 Summary
 -----------
@@ -518,5 +528,5 @@ credits              8 input, 16 per output link
 input rate           about 134 cycles a tile, 95.5% (limit 93.75%)
 minimum reset        4 cycles
 SLVT                 at most 35% of cells
-cells                25,000 per slice and 14,000 top (limits 50,000 and 28,000)
+cells                20,700 per slice and 9,000 top (limits 50,000 and 28,000)
 ===================  ==========================================================
