@@ -1,0 +1,65 @@
+====================
+Rona-MXQ run records
+====================
+
+1 Runs
+======
+
+The records in this folder follow Rona-MXQ from its first synthesis to a
+routed top level. Each record names the commit of each of its runs, gives
+the cause and fix of what failed with lines from the reports, and ends with
+what failed or was left unchecked.
+
+The runs of the records are listed below. WNS and TNS are the setup slack at
+the slow corner, and hold is the worst hold slack of the corners loaded, all
+in ps. Synthesis and placement runs are timed with ideal clocks. Overflow
+counts the gcell edges over capacity in global routing, and DRC counts the
+violations left by detailed routing, or found by ``signoff`` for r03a. Area
+is the standard-cell area for synthesis runs and the die area for layout
+runs, in um2.
+
+====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
+run   commit       level      stage reached                   WNS     TNS     hold   overflow  DRC  area
+====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
+r01   ``bcb7657``  mxq_slice  synthesis                       -27.0   -276    n/a    n/a       n/a  4,145
+r01   ``bcb7657``  rona_mxq   synthesis                       +43.2   0       n/a    n/a       n/a  1,510
+r02a  ``b53f15e``  rona_mxq   RTL bench, 8 of 12 pass         n/a     n/a     n/a    n/a       n/a  n/a
+r02b  ``3e0ea95``  rona_mxq   RTL bench, 12 of 12 pass        n/a     n/a     n/a    n/a       n/a  n/a
+r03a  ``bcb7657``  mxq_slice  sign-off, 2 checks fail         +71.1   0       -61.4  n/a       0    8,590
+r03b  ``4a2b0fb``  mxq_slice  sign-off, slack and electrical  +45.1   0       +10.6  n/a       n/a  n/a
+r04a  ``4a2b0fb``  rona_mxq   coverage and mutants pass       n/a     n/a     n/a    n/a       n/a  n/a
+r04b  ``b8f2207``  mxq_slice  mutants pass                    n/a     n/a     n/a    n/a       n/a  n/a
+r04c  ``fc95c0a``  rona_mxq   mutants pass                    n/a     n/a     n/a    n/a       n/a  n/a
+r05a  ``24e3f08``  rona_mxq   placement                       -111.9  -388.1  -6.7   n/a       n/a  100,325
+r05b  ``24e3f08``  rona_mxq   global route, failed            -85.2   -989.4  +10.0  573       n/a  100,325
+r06a  ``bcb7657``  mxq_slice  detailed route                  +61.2   0       +10.6  4         630  8,590
+r06b  ``15a5965``  mxq_slice  finish                          +22.3   0       +8.4   1         0    8,596
+r06c  ``bcb7657``  rona_mxq   detailed route                  +25.7   0       +10.5  1,406     193  100,528
+r06d  ``15a5965``  rona_mxq   finish                          +64.8   0       +12.5  0         0    100,576
+r07   ``b8f2207``  mxq_slice  placement, CI                   +63.2   0       -2.3   n/a       n/a  8,590
+r08a  ``15a5965``  mxq_slice  finish, rebuild                 +22.3   0       +8.4   1         0    8,596
+r08a  ``15a5965``  rona_mxq   finish, rebuild                 +64.8   0       +12.5  0         0    100,576
+====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
+
+The figures of r05b are those after the clock tree, since its global route
+stopped. Those of r06a and r06c are after global routing, and r03a gives the
+figures of the sign-off.
+
+2 Records
+=========
+
+The records are the files below.
+
+* ``r01_synthesis.rst`` records the first synthesis of both levels and the
+  decision on the number of lanes and the cell budget.
+* ``r02_bench.rst`` records the first bench runs on the RTL, the late
+  link-up levels in reset and their fix.
+* ``r03_slice_signoff.rst`` records the first physical sign-off of the
+  slice, its unbuffered ports and shift-mode hold misses, and their fix.
+* ``r04_mutants.rst`` records coverage and the mutant draws of both levels,
+  and the bench change that catches one survivor.
+* ``r05_top_place.rst`` records the first placement of the top, its long
+  hops and the overflow and clock tree that stopped it.
+* ``r06_top_route.rst`` records how the top was routed clean, with its
+  clock tree and sign-off fixes, and the rebuild of both levels (r08a).
+* ``r07_ci.rst`` records the first CI run from a clean clone.
