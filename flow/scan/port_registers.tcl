@@ -69,8 +69,11 @@ for {set index 0} {$index < $chain_total} {incr index} {
   }
 
   # Last stage, register, port
+  # The chain end keeps its own net, which must not keep the port's name, or a
+  # netlist would join it to the port again.
   set chain_net [$out_port getNet]
   $out_port disconnect
+  $chain_net rename scan_chain_end_$index
   set x [expr {$core_x0 + 1.7 + 2.4 * $slot}]
   set q_net [port_register scan_out_reg_$index $chain_net [list $x [pin_y $out_port]]]
   $out_port connect $q_net
