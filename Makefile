@@ -10,6 +10,7 @@ LEVEL   ?= mxq_slice
 THREADS ?= 4
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # ============================================================================
 # Kit

@@ -1,0 +1,121 @@
+# ============================================================================
+# checks.mk : the project's own checks beyond sign-off
+# ============================================================================
+
+BUILD        ?= build
+THREADS      ?= 4
+PYTHON       ?= python3
+STA          ?= sta
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+CHECK_DIR    ?= $(BUILD)/checks
+SLICE_BUILD  ?= $(BUILD)/mxq_slice
+TOP_BUILD    ?= $(BUILD)/rona_mxq
+SLICE_FINISH ?= $(SLICE_BUILD)/finish
+TOP_FINISH   ?= $(TOP_BUILD)/finish
+SIGNOFF_DIR  ?= $(BUILD)/signoff
+
+# Four-state run of the simulator
+XPROP_RUN ?= tools/checks/xprop.sh
+
+CHECK_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+.PHONY: check-all check-flat check-shift check-xprop check-targets
+.PHONY: check-outline check-channels check-slvt check-ir check-clocks
+
+# Every check runs, and the first failure does not hide the others.
+check_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+check-all:
+	@status=0; \
+	for check in flat shift xprop targets; do $(check_make) check-$$check || status=1; done; \
+	exit $$status
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# One session per mode and corner. Missing inputs are left to the session,
+# which names them and fails.
+flat_inputs = $(wildcard $(TOP_FINISH)/rona_mxq.v $(TOP_FINISH)/rona_mxq.spef \
+                $(SLICE_FINISH)/mxq_slice.v $(SLICE_FINISH)/mxq_slice.spef \
+                constraints/rona_mxq.*.sdc) scripts/flat_timing.tcl
+
+$(CHECK_DIR)/flat/%/done: $(flat_inputs)
+	@mkdir -p $(@D)
+	@echo "flat timing $*: running"
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_TOP=$(TOP_FINISH) FLAT_SLICE=$(SLICE_FINISH) FLAT_OUT=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	  > $(@D).log 2>&1; status=$$?; \
+	  grep -E '^FLAT (DONE|FAIL)|^Error' $(@D).log || echo "FLAT FAIL $*: no verdict in $(@D).log"; \
+	  [ $$status -eq 0 ] && [ -f $@ ]
+
+check-flat: $(foreach session,func_slow func_fast shift_slow shift_fast,$(CHECK_DIR)/flat/$(session)/done)
+	@$(PYTHON) scripts/flat_report.py $(CHECK_DIR)/flat
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+# The slice runs alone on its four chains, and the top on all 36.
+check-shift:
+	@echo "scan shift mxq_slice"
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py --level mxq_slice \
+	  --netlist $(SLICE_FINISH)/mxq_slice.v --chains $(SLICE_BUILD)/place/scan_chains.rpt \
+	  --work $(CHECK_DIR)/shift/mxq_slice --threads $(THREADS)
+	@echo "scan shift rona_mxq"
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py --level rona_mxq \
+	  --netlist $(SLICE_FINISH)/mxq_slice.v --netlist $(TOP_FINISH)/rona_mxq.v \
+	  --chains $(TOP_BUILD)/place/scan_chains.rpt --work $(CHECK_DIR)/shift/rona_mxq --threads $(THREADS)
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+XPROP_SOURCES := $(sort $(wildcard rtl/*.sv)) model/fakeregfile_128x64.v model/ICGx1_ASAP7_75t_R.v
+XPROP_BENCH   := scripts/xprop_tb.sv
+
+# The RTL and the final netlists run the same bench. The netlists take cell
+# models made from the kit's Liberty at run time.
+check-xprop:
+	@status=0; \
+	echo "four-state reset, RTL"; \
+	$(XPROP_RUN) $(CHECK_DIR)/xprop/rtl $(XPROP_SOURCES) $(XPROP_BENCH) || status=1; \
+	echo "four-state reset, final netlists"; \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/cell_models.py --work $(CHECK_DIR)/xprop/models \
+	  --netlist $(SLICE_FINISH)/mxq_slice.v --netlist $(TOP_FINISH)/rona_mxq.v && \
+	$(XPROP_RUN) $(CHECK_DIR)/xprop/netlist $$(cat $(CHECK_DIR)/xprop/models/models.f) \
+	  $(SLICE_FINISH)/mxq_slice.v $(TOP_FINISH)/rona_mxq.v $(XPROP_BENCH) || status=1; \
+	exit $$status
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+check-targets:
+	@status=0; \
+	for check in outline channels slvt ir clocks; do $(check_make) check-$$check || status=1; done; \
+	exit $$status
+
+check-outline:
+	@$(PYTHON) scripts/slice_outline.py --def $(SLICE_FINISH)/mxq_slice.def \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+
+check-channels:
+	@$(PYTHON) scripts/top_channels.py --def $(TOP_FINISH)/rona_mxq.def \
+	  --lef $(SLICE_BUILD)/views/mxq_slice.lef
+
+check-slvt:
+	@$(PYTHON) scripts/slvt_share.py --netlist mxq_slice=$(SLICE_FINISH)/mxq_slice.v \
+	  --netlist rona_mxq=$(TOP_FINISH)/rona_mxq.v
+
+# Each level's sign-off report must have read the layout that is built now.
+check-ir:
+	@$(PYTHON) scripts/ir_levels.py \
+	  --report mxq_slice=$(SIGNOFF_DIR)/mxq_slice/report.json --layout mxq_slice=$(SLICE_FINISH)/mxq_slice.def \
+	  --report rona_mxq=$(SIGNOFF_DIR)/rona_mxq/report.json --layout rona_mxq=$(TOP_FINISH)/rona_mxq.def
+
+check-clocks: $(foreach corner,slow typical fast,$(CHECK_DIR)/flat/func_$(corner)/done)
+	@$(PYTHON) scripts/clock_levels.py --flat $(CHECK_DIR)/flat --corner slow --corner typical --corner fast
