@@ -47,14 +47,16 @@ set_load 11 [all_outputs]
 # Port budgets
 # ============================================================================
 
-# Budgets count from the mean clock arrival at the registers.
+# Budgets count from the mean clock arrival at the registers. The outputs'
+# minimum is the functional one, because hold does not follow the period and
+# the station on the far side is the same register in either mode.
 set outside [at_mean_arrival clk]
 
 # Scan chains
 set_input_delay  {*}$outside -max 4000 [get_ports scan_in]
 set_input_delay  {*}$outside -min 0    [get_ports scan_in]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out]
-set_output_delay {*}$outside -min 0    [get_ports scan_out]
+set_output_delay {*}$outside -min -40  [get_ports scan_out]
 
 # Down station
 set down_inputs [get_ports {rst_n in_valid in_type in_data rd_adv}]
@@ -64,4 +66,4 @@ set_input_delay  {*}$outside -min 0    $down_inputs
 # Up station
 set up_outputs [get_ports {rd_free row_valid row_field row_scale col_valid col_field col_scale}]
 set_output_delay {*}$outside -max 4000 $up_outputs
-set_output_delay {*}$outside -min 0    $up_outputs
+set_output_delay {*}$outside -min -40  $up_outputs

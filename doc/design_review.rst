@@ -15,7 +15,7 @@ interface document.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 34 8 27 18 6
+   :widths: 7 32 8 25 16 12
 
    * - row
      - failing case
@@ -34,7 +34,7 @@ interface document.
        The minimum reset length is derived from the reset path including that
        edge (specification, section 6).
      - bench run test=reset_mid, bench run test=reset_sweep
-     - open
+     - closed: runs reset_mid and reset_sweep pass (r02b)
    * - DR-2
      - The row write port stops returning credits. The field held in the
        slice output register while the read side stands is sampled by the
@@ -46,7 +46,7 @@ interface document.
        pulse.
      - bench run test=stalls, RTL assertions on the output credit counters
        (at most 16) and the free slots (at most 256)
-     - open
+     - closed: run stalls passes and the bound assertions never fire (r02b)
    * - DR-3
      - The sender holds credits through reset and sends beat 0 in the cycle
        ``rst_n`` rises. The registered reset still clears it, its credit is
@@ -55,7 +55,7 @@ interface document.
      - Every sender starts with no credit, and the block pulses ``in_credit``
        8 times once every slice has left reset (interface, 6.3).
      - bench run test=reset_first
-     - open
+     - closed: run reset_first passes (r02b)
    * - DR-4
      - Two stochastic tiles with different seeds arrive back to back. The
        second tile's configuration reaches the slice while the first still
@@ -65,7 +65,7 @@ interface document.
      - The configuration, seed included, is stored with its tile buffer and
        the seed is loaded with read step 0 of that tile.
      - bench run test=seeds +stall=1, bench run test=seeds +stall=2
-     - open
+     - closed: runs seeds +stall=1 and +stall=2 pass (r02b)
    * - DR-5
      - At 133 cycles a tile the block accepts 61.6 elements per cycle, but the
        figure was divided by 512 instead of 64 and printed 12.0% against a
@@ -75,7 +75,7 @@ interface document.
        of 8 x ``LANES`` = 64.
      - bench run test=workload (``FIGURE input_rate_pct``, goal at least
        93.75)
-     - open
+     - closed: input_rate_pct 96.17 (r02b)
    * - DR-6
      - Four banks of 8.36 x 33.6 um in one column need 134.4 um, longer than
        any side of an 8,400 um2 outline within 1:1.5 (112 um). A 2x2 group
@@ -84,7 +84,7 @@ interface document.
      - Two stacks of two banks (67.2 um each) with their pin edges facing
        each other across the write, rotation and lane-input logic.
      - slice floorplan and placement runs (R1 slack, macro orientation check)
-     - open
+     - closed: R1 slack +484.8 ps at placement, orientation check passes (r03a, r07)
    * - DR-7
      - A 40 um spine offers 1,458 vertical tracks on M5 and M7 for 1,172 bus
        bits (80%), and 1,028 south pins at two-track spacing do not fit 40 um
@@ -95,7 +95,7 @@ interface document.
        the slice columns as reserve (specification, 8.3).
      - top placement and global route runs, track use per segment in the bus
        plan
-     - open
+     - closed: no overflow at global route, clean detailed route (r06d)
    * - DR-8
      - Sign-off counts each SRAM as its Liberty clock-pin power plus 2.0 mW,
        so four banks draw 23 to 31 mW per slice instead of 8 mW, which the
@@ -106,7 +106,7 @@ interface document.
        straps fed from the top grid at every crossing.
      - sign-off IR runs of the slice and the top, with the sum of their worst
        drops per rail against 3%
-     - open
+     - open: slice 0.39% (r03a), top 9.6% of 2.0% (r08)
    * - not taken
      - An output credit loop of about 16 cycles, counted through the lanes
        and packers, would need more than 16 credits.
@@ -115,7 +115,7 @@ interface document.
        stage into the slice output register, so the loop is about 10 cycles
        and 16 credits cover it (specification, 5.2).
      - bench run test=workload
-     - open
+     - closed: no output stall in the workload, 96.17% (r02b)
    * - R2-1
      - The block is reset alone while its neighbours run. The tile buffer
        keeps the input credits it held and receives 8 more, so it can overrun
@@ -128,7 +128,7 @@ interface document.
        are returned on every link. A reset of a neighbour alone is not
        supported.
      - bench run test=reset_alone
-     - open
+     - closed: run reset_alone passes (r02b)
    * - R2-2
      - One configuration beat is followed by several stochastic tiles. If
        every tile reloads its seed, the tiles repeat each other's random
@@ -139,7 +139,7 @@ interface document.
        beat, and a lane steps only for an element that it rounds
        stochastically (specification, 2.5).
      - bench run test=seeds +stall=1, bench run test=seeds +stall=2
-     - open
+     - closed: runs seeds +stall=1 and +stall=2 pass (r02b)
    * - R2-3
      - The new seed is applied at the advance that starts step 0 of a tile,
        while the previous tile's last elements are still in the lanes ahead
@@ -148,4 +148,4 @@ interface document.
      - The load travels with step 0 and is applied when step 0 reaches the
        rounding stage (L2), before that element is rounded.
      - bench run test=seeds +stall=1, bench run test=seeds +stall=2
-     - open
+     - closed: runs seeds +stall=1 and +stall=2 pass (r02b)

@@ -51,6 +51,6 @@ load_ff   = 11
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [-0.040, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 11

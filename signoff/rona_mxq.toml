@@ -38,10 +38,10 @@ sdc  = ["constraints/rona_mxq.shift.sdc"]
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the top adds a register at each end of every chain, so the slices' chain inputs come from those registers and, with scan_en low, are read by no functional path"
 
 # ----------------------------------------------------------------------------
 # Planted faults of the project's own checks
