@@ -119,3 +119,23 @@ check-ir:
 
 check-clocks: $(foreach corner,slow typical fast,$(CHECK_DIR)/flat/func_$(corner)/done)
 	@$(PYTHON) scripts/clock_levels.py --flat $(CHECK_DIR)/flat --corner slow --corner typical --corner fast
+
+# ============================================================================
+# Bus plan
+# ============================================================================
+
+# The tables of doc/bus_plan.rst come from the routed top and the flat
+# timing. A build whose reports name no commit needs BUS_PLAN_COMMIT.
+BUS_PLAN_COMMIT ?=
+
+# The plan is written even when the flat check fails on something other than
+# the segments, such as a slice port budget, because the segments' slack is
+# what it reports. The generator refuses segment tables that a session has
+# since changed.
+.PHONY: bus-plan
+bus-plan: $(foreach session,func_slow func_fast shift_slow shift_fast,$(CHECK_DIR)/flat/$(session)/done)
+	@$(PYTHON) scripts/flat_report.py $(CHECK_DIR)/flat || echo "bus plan: the flat timing check fails"
+	@$(PYTHON) scripts/bus_plan.py --def $(TOP_FINISH)/rona_mxq.def --slice-def $(SLICE_FINISH)/mxq_slice.def \
+	  $(foreach lef,$(CHECK_LEFS) $(SLICE_BUILD)/views/mxq_slice.lef,--lef $(lef)) \
+	  --flat $(CHECK_DIR)/flat --report $(TOP_FINISH)/finish_timing.rpt \
+	  $(if $(BUS_PLAN_COMMIT),--commit $(BUS_PLAN_COMMIT)) --doc doc/bus_plan.rst
