@@ -90,10 +90,16 @@ endef
 
 KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)
 
-STAGES := floorplan place cts route finish
+# The top repairs its last limit and slack misses on the routed database
+# before the fill.
+stages_slice := floorplan place cts route finish
+stages_top   := floorplan place cts route eco finish
 
 level_slice := mxq_slice
 level_top   := rona_mxq
+
+stages_mxq_slice := $(stages_slice)
+stages_rona_mxq  := $(stages_top)
 
 # $(1) level, $(2) stage
 result = $(BUILD)/$(1)/$(2)/$(1).$(if $(filter synth,$(2)),v,odb)
@@ -101,7 +107,7 @@ result = $(BUILD)/$(1)/$(2)/$(1).$(if $(filter synth,$(2)),v,odb)
 # Scripts of other stages are left out, so that an edit reruns its own stage
 # and those after it.
 flow_files   = $(sort $(shell find flow -type f 2>/dev/null))
-stage_files  = $(foreach level,mxq_slice rona_mxq,$(foreach stage,$(STAGES),flow/$(level)/$(stage).tcl))
+stage_files  = $(foreach level,mxq_slice rona_mxq,$(foreach stage,$(sort $(stages_slice) $(stages_top)),flow/$(level)/$(stage).tcl))
 shared_files = $(filter-out $(stage_files),$(flow_files))
 
 # The top's layout reads the slice's abstract and views.
@@ -143,9 +149,14 @@ previous_floorplan := synth
 previous_place     := floorplan
 previous_cts       := place
 previous_route     := cts
+previous_eco       := route
 previous_finish    := route
 
-$(foreach part,slice top,$(foreach stage,$(STAGES),$(eval $(call layout_rule,$(part),$(stage),$(previous_$(stage))))))
+# The top's fill reads the ECO's database.
+previous_top_finish := eco
+
+$(foreach part,slice top,$(foreach stage,$(stages_$(part)), \
+  $(eval $(call layout_rule,$(part),$(stage),$(or $(previous_$(part)_$(stage)),$(previous_$(stage)))))))
 
 # ============================================================================
 # Checks
@@ -158,7 +169,7 @@ short_rona_mxq  := top
 
 # The synthesized netlist is proved against the RTL, and the netlist of the
 # last layout database, if there is one, against the synthesized netlist.
-last_db       = $(lastword $(wildcard $(foreach stage,$(STAGES),$(call result,$(LEVEL),$(stage)))))
+last_db       = $(lastword $(wildcard $(foreach stage,$(stages_$(LEVEL)),$(call result,$(LEVEL),$(stage)))))
 equiv_netlist = $(BUILD)/$(LEVEL)/equiv/$(LEVEL).v
 
 equiv: synth-$(short_$(LEVEL))
