@@ -490,8 +490,58 @@ grid at every crossing, which keeps the slice's own drop local.
 
 The chip's bumps stand on a 40 um grid over the block, with VDD and VSS
 alternating like a checkerboard, so each rail has a bump every 56.6 um on the
-diagonal. The top grid is fed at these bumps alone, each on the nearest M9
-strap of its own net, and sign-off takes them as the supplies' sources.
+diagonal, one for every 3,200 um2. A bump's pad is about 16 um across and
+lands on every M9 strap of its own net that passes under it. Sign-off takes
+points 4 um apart along those straps, within the pad, as the supplies'
+sources, and the grid has no other feed.
+
+The block draws 322 mW at 0.7 V, which is 0.46 A per rail on a die of
+226.6 x 443.9 um, or about 14 mA per bump. M8 and M9 have 0.4 ohm a square,
+so straps of width w at a pitch p per net spread the current like a sheet of
+0.4 p / w ohm a square. The layers of the grid are listed below.
+
+=====  ==========  =============  ===================  ====================
+layer  width (um)  pitch per net  offset of VSS, VDD   where
+=====  ==========  =============  ===================  ====================
+M9     2.0         8.0 um         2 um, 6 um mod 8     whole die
+M8     2.0         8.0 um         2 um, 6 um mod 8     whole die
+M7     0.544       2.16 um        0.54 um either side  over each slice
+                                  of its centre line
+M7     0.544       10.8 um        as before            spine and channels
+=====  ==========  =============  ===================  ====================
+
+The width of 2.0 um on M8 and M9 is the largest that the deck allows. At 8 um
+per net the two nets alternate every 4 um with 2 um between them, and each
+layer spreads at 1.6 ohm a square instead of 5.4 ohm for 1.6 um straps at
+21.6 um. The offsets follow the bumps, which stand at 20 um plus multiples of
+40 um, so that every pad covers exactly two straps of its own net (at -6 and
++2 um from a VDD bump, at -2 and +6 um from a VSS bump).
+
+Sign-off draws each slice's 37 mW at the middle of its M6 pins, so the whole
+current of a slice flows along the pins to the slice's centre line. M7 over
+the slices therefore covers half of the layer, in straps of 0.544 um (its
+widest) at 2.16 um per net, with one strap of each net 0.54 um from that
+line. The spine keeps M7 at 10.8 um per net, which leaves its tracks to the
+vertical buses, and the top routes without overflow or violations.
+
+The drops of each step are given below (run r09 of the run records). The
+first row is the top's full sign-off before the change, and the others come
+from sign-off's power and ir checks on the top rebuilt from its floorplan with
+each grid. The last grid gave the same figures at commit ``fb0f302``, with the
+ECO stage in the flow.
+
+==================================================  =====  =====  ============
+grid                                                VDD %  VSS %  worst at
+==================================================  =====  =====  ============
+M8, M9 1.6 um at 21.6 um, one feed point per bump   9.63   9.63   u_slice1, 6
+M8, M9 2.0 um at 8 um, feed points under each pad   2.15   2.21   u_slice3, 1
+as above, with M7 at 2.16 um over the slices        1.23   1.34   u_slice6, 0
+==================================================  =====  =====  ============
+
+The slices of the west column are the worst, because their centre lines lie
+15 to 25 um from the nearest column of bumps, where the east column's lie on
+one. With the slice's own 0.39%, the worse rail comes to 1.73% of the
+specification's 3%.
 
 8.5 Cells
 ---------
