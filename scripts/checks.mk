@@ -139,3 +139,17 @@ bus-plan: $(foreach session,func_slow func_fast shift_slow shift_fast,$(CHECK_DI
 	  $(foreach lef,$(CHECK_LEFS) $(SLICE_BUILD)/views/mxq_slice.lef,--lef $(lef)) \
 	  --flat $(CHECK_DIR)/flat --report $(TOP_FINISH)/finish_timing.rpt \
 	  $(if $(BUS_PLAN_COMMIT),--commit $(BUS_PLAN_COMMIT)) --doc doc/bus_plan.rst
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+# Every supply pin of the level's placed design is on a supply net of its
+# kind. CI runs it on the placed slice.
+.PHONY: check-supply
+supply_lefs = $(TECH_LEF) $(CHECK_LEFS) $(if $(filter rona_mxq,$(LEVEL)),$(SLICE_BUILD)/views/mxq_slice.lef)
+
+check-supply:
+	@SUPPLY_LEFS="$(supply_lefs)" SUPPLY_DEF=$(BUILD)/$(LEVEL)/place/$(LEVEL).def \
+	  openroad -no_init -exit scripts/supply_pins.tcl 2>&1 | grep -E '^SUPPLY (PASS|FAIL)' ; \
+	  exit $${PIPESTATUS[0]}
