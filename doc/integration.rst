@@ -18,20 +18,20 @@ document, and the function in the Rona-MXQ specification.
 The views below are built by ``make`` from the repository. None of them is
 committed, and each is rebuilt from the sources by the target named.
 
-===================================  =============================================  ======================
-view                                 file                                           target
-===================================  =============================================  ======================
-layout of the block                  ``build/rona_mxq/finish/rona_mxq.gds``          ``make finish-top``
-layout of the slice                  ``build/mxq_slice/finish/mxq_slice.gds``        ``make finish-slice``
-routed database of each level        ``build/LEVEL/finish/LEVEL.def``               ``make layout``
-netlist of each level                ``build/LEVEL/finish/LEVEL.v``                 ``make layout``
-parasitics of each level             ``build/LEVEL/finish/LEVEL.spef``              ``make layout``
-slice abstract                       ``build/mxq_slice/views/mxq_slice.lef``         ``make finish-slice``
-slice timing views                   ``build/mxq_slice/views/mxq_slice_CORNER.lib``  ``make finish-slice``
-constraints by level and mode        ``constraints/LEVEL.MODE.sdc``                 committed
-slice port budgets                   ``signoff/mxq_slice.toml``                     committed
-bus plan                             Rona-MXQ bus plan                              committed
-===================================  =============================================  ======================
+=============================  ==============================================  =====================
+view                           file                                            target
+=============================  ==============================================  =====================
+layout of the block            ``build/rona_mxq/finish/rona_mxq.gds``          ``make finish-top``
+layout of the slice            ``build/mxq_slice/finish/mxq_slice.gds``        ``make finish-slice``
+routed database of each level  ``build/LEVEL/finish/LEVEL.def``                ``make layout``
+netlist of each level          ``build/LEVEL/finish/LEVEL.v``                  ``make layout``
+parasitics of each level       ``build/LEVEL/finish/LEVEL.spef``               ``make layout``
+slice abstract                 ``build/mxq_slice/views/mxq_slice.lef``         ``make finish-slice``
+slice timing views             ``build/mxq_slice/views/mxq_slice_CORNER.lib``  ``make finish-slice``
+constraints by level and mode  ``constraints/LEVEL.MODE.sdc``                  committed
+slice port budgets             ``signoff/mxq_slice.toml``                      committed
+bus plan                       Rona-MXQ bus plan                               committed
+=============================  ==============================================  =====================
 
 Each timing view of the slice is written in a session with only its own
 corner loaded, from constraints without the input driving cell, so that the

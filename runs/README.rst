@@ -6,7 +6,7 @@ Rona-MXQ run records
 ======
 
 The records in this folder follow Rona-MXQ from its first synthesis to a
-routed top level. Each record names the commit of each of its runs, gives
+routed and signed-off top level. Each record names the commit of each of its runs, gives
 the cause and fix of what failed with lines from the reports, and ends with
 what failed or was left unchecked.
 
@@ -39,6 +39,11 @@ r06d  ``15a5965``  rona_mxq   finish                          +64.8   0       +1
 r07   ``b8f2207``  mxq_slice  placement, CI                   +63.2   0       -2.3   n/a       n/a  8,590
 r08a  ``15a5965``  mxq_slice  finish, rebuild                 +22.3   0       +8.4   1         0    8,596
 r08a  ``15a5965``  rona_mxq   finish, rebuild                 +64.8   0       +12.5  0         0    100,576
+r08   ``15a5965``  mxq_slice  sign-off PASS (with record)     +32.8   0       +8.2   n/a       0    8,596
+r08   ``15a5965``  rona_mxq   sign-off, 6 checks fail         +71.6   0       +12.4  n/a       0    100,576
+r09b  ``c8109da``  rona_mxq   power and ir pass               n/a     n/a     n/a    0         0    100,576
+r10   ``ef29741``  mxq_slice  clean build, sign-off PASS      +32.8   0       +8.2   n/a       0    8,596
+r10   ``ef29741``  rona_mxq   clean build, sign-off PASS      +152.7  0       +3.3   0         0    100,576
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
@@ -63,3 +68,9 @@ The records are the files below.
 * ``r06_top_route.rst`` records how the top was routed clean, with its
   clock tree and sign-off fixes, and the rebuild of both levels (r08a).
 * ``r07_ci.rst`` records the first CI run from a clean clone.
+* ``r08_first_signoff.rst`` records the first full sign-off of both levels
+  and the six findings of the top.
+* ``r09_grid_and_eco.rst`` records the top's grid for IR drop at the bumps
+  and the ECO stage for slew.
+* ``r10_signoff.rst`` records the clean build and sign-off of both levels,
+  with SIGNOFF PASS at both and every own check passing.

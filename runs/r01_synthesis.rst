@@ -1,6 +1,6 @@
-=====================
+===================
 r01 First synthesis
-=====================
+===================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=====================
+====================
 r02 Bench on the RTL
-=====================
+====================
 
 1 Run
 =====

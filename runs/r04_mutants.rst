@@ -1,6 +1,6 @@
-===========================
+========================
 r04 Mutants and coverage
-===========================
+========================
 
 1 Runs
 ======

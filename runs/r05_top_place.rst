@@ -1,6 +1,6 @@
-=========================
+=======================
 r05 First top placement
-=========================
+=======================
 
 1 Run
 =====

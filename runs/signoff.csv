@@ -13,3 +13,17 @@ mxq_slice,setup_slack_ns,0.032751
 mxq_slice,synth_cells,20670
 mxq_slice,timed_endpoints,21288
 mxq_slice,wire_length_um,138086
+rona_mxq,bench_cycles,2097
+rona_mxq,bench_input_rate_pct,96.17
+rona_mxq,cell_area_um2,3225.62
+rona_mxq,core_area_um2,99132.6
+rona_mxq,die_area_um2,100576
+rona_mxq,excepted_endpoints,0
+rona_mxq,exceptions,2
+rona_mxq,hold_slack_ns,0.003254
+rona_mxq,period_ns,0.941
+rona_mxq,power_mw,322.574
+rona_mxq,setup_slack_ns,0.152669
+rona_mxq,synth_cells,9023
+rona_mxq,timed_endpoints,22512
+rona_mxq,wire_length_um,642976
