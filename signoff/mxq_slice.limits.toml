@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Slice outline, set at RTL freeze from 56% utilization (81.2 x 105.8 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8600

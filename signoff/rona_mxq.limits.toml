@@ -41,3 +41,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_input_rate_pct"
 min = 93.75
+
+# Block outline, set at RTL freeze: two slice columns around the spine (226.6 x 443.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 100600
