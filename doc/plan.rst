@@ -253,6 +253,13 @@ to both. The bank rule is checked by an assertion in the RTL, and the model
 tests (``tests/test_model.py``) check the bank map, the address code and the
 absence of conflicts over every word and every step of a tile.
 
+A tile arrives as 128 data beats of two words each, so each tile writes 256
+words, 64 in each bank. The two words of a beat are written at the edge after
+the beat is in the slice input register, one into each of its two banks. No
+bank is written in a cycle without a data beat, so a configuration beat, an
+idle cycle and a cycle in reset write nothing. A tile cut short by a reset
+writes only the words of the beats that it received.
+
 The two tile buffers let tile n be read while tile n+1 is written. A read and
 a write in one bank at one edge always belong to different buffers, and each
 bank has one read port and one write port, so they never conflict. Tile n is
@@ -413,7 +420,8 @@ centre of the spine. The top tree balances the slices' clock pins, allowing
 for the insertion delay in their timing views, against the station registers,
 so that a station and the slice register it talks to differ by at most 30 ps
 at any corner. Each SRAM bank has its own clock gate per clock, enabled when
-the bank is read at an advance or written.
+the bank is read at an advance or written. A gated clock rises only at a
+rising edge of ``clk``.
 
 Scan is full, with muxed-D scan flops and the clock gates' test enable on
 ``scan_en``. Each slice has 4 chains of about 1,100 flops, stitched by
