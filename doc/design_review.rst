@@ -8,7 +8,8 @@ Rona-MXQ design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Rows DR-1 to DR-8 and the one finding not taken come from the
 review of the plan, and rows R2-1 to R2-3 from the review of the changes that
-answered it. Each row gives the failing case, its severity, the fix or the
+answered it. Rows R3-1 to R3-4 give the changes to the specification after
+the sign-off of run r10, each with the case that called for it. Each row gives the failing case, its severity, the fix or the
 reason for none, the test or run that covers it, and its state. Sections named
 in the table are those of the Rona-MXQ specification and the Rona-MXQ
 interface document.
@@ -106,7 +107,8 @@ interface document.
        straps fed from the top grid at every crossing.
      - sign-off IR runs of the slice and the top, with the sum of their worst
        drops per rail against 3%
-     - open: slice 0.39% (r03a), top 9.6% of 2.0% (r08)
+     - closed: slice 0.40% of 1.0%, top 1.34% of 2.0%, sum 1.75% of 3%
+       (r10)
    * - not taken
      - An output credit loop of about 16 cycles, counted through the lanes
        and packers, would need more than 16 credits.
@@ -149,3 +151,44 @@ interface document.
        rounding stage (L2), before that element is rounded.
      - bench run test=seeds +stall=1, bench run test=seeds +stall=2
      - closed: runs seeds +stall=1 and +stall=2 pass (r02b)
+   * - R3-1
+     - The long hop from the input register to the row-3 down station has
+       52.4 ps (5.6%) at placement, under the 10% at which section 8.1 asked
+       for a second station, and 197.3 ps in the routed flat timing.
+     - medium
+     - The rule is judged in the routed flat timing at the slow corner, as
+       sign-off judges the hop. The gain from placement comes from the setup
+       repair and the routed layers, and the clock skew works against the
+       hop (bus plan, section 5).
+     - flat timing check, long-hop paths of each mode and corner; latency
+       bench, 2 cycles down and up in every slice
+     - open until the release run
+   * - R3-2
+     - The bus plan planned the spine on M5 and M7 and the station-to-slice
+       hops on M4 and M6, while the router put part of every spine segment
+       on M3 and the hops mostly on M2 to M5.
+     - low
+     - The global router has one layer range for all signal nets, so the
+       plan gives the router's layers (spine M3, M5 and M7, hops M2 to M7)
+       and sizes the spine on M5 and M7 alone (section 8.3).
+     - bus plan tables (planned and routed layers, flat slack per segment)
+     - open until the release run
+   * - R3-3
+     - Bank 3 is written in a cycle without a data beat. The word is always
+       overwritten before it is read, so no output shows it, and the mutant
+       survived the top's draw.
+     - low
+     - Each tile writes 64 words in each bank, and no bank is written in a
+       cycle without a data beat (section 4.2). The bench counts every
+       bank's writes per tile and fails on an extra one.
+     - bench, mutant draw of the top
+     - open until the release run
+   * - R3-4
+     - The bank 1 write clock gate takes the inverted clock, so the bank is
+       written at the falling edge with the same address and data. No output
+       shows it, and the mutant survived the slice's draw.
+     - low
+     - A gated clock rises only at a rising edge of ``clk`` (section 7.2).
+       The bench asserts it at the output of every clock gate.
+     - bench, mutant draw of the slice
+     - open until the release run

@@ -437,9 +437,17 @@ with ``scan_en`` high.
 The path down is the top input register, the down station and the slice
 input register, and the path up is the slice output register, the up station
 and the top output register. Each is 2 cycles and the same for every slice,
-against the specification's limit of 5. A second station at mid height is the
-answer if the long hop (about 350 um) has less than 10% slack at placement,
-which makes 3 cycles.
+against the specification's limit of 5. A second station at mid height,
+which makes 3 cycles, is the answer if the long hop (about 350 um) has less
+than 10% of the period in slack in the routed flat timing at the slow corner,
+which is the figure that sign-off judges.
+
+Slack at placement does not decide it. At placement the hop has had only
+slew repair, with the weakest repeaters and no setup repair, and its wires
+take the platform's mixed resistance, while the routed hop runs mainly on M5
+and M7 behind repeaters sized by the setup repair after the clock tree. Both
+repairs hold at sign-off. The clock does not help the hop, because the
+tree clocks the row-3 station ahead of the input register.
 
 8.2 Slice outline
 -----------------
@@ -484,6 +492,11 @@ be 80% full, so the spine is about 56 um. At the ends the pins sit at two
 tracks on M5 and M7, 18.2 pins per um. The south edge has 1,028 pins (56 um)
 and the north edge 2 x 587 = 1,174 (64 um), so each end spreads its pins over
 about 64 um.
+
+The spine is sized on the M5 and M7 tracks alone. The router also takes M3
+in the spine, because its one layer range for signal nets (M2 to M7) cannot
+be narrowed for a single net, so the tracks above are a lower bound. The
+bus plan gives the layers that carry each segment's wire.
 
 8.4 Static IR drop
 ------------------

@@ -21,9 +21,10 @@ PERIOD_PS = 941.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
 
-# Planned layers, as the top's setup and the slice pins set them
-SPINE_LAYERS = "M5, M7"
-SLICE_HOP_LAYERS = "M4, M6"
+# Planned layers. The global router takes one layer range for all signal
+# nets, so the plan names the layers that it chooses within M2 to M7.
+SPINE_LAYERS = "M3, M5, M7"
+SLICE_HOP_LAYERS = "M2 to M7"
 
 # Counting rule of the specification, section 8.3
 UP_BITS_PER_SLICE = 146

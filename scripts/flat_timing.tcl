@@ -141,6 +141,17 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   > [file join $out_dir hold_paths.rpt]
 
+# Long hop, input register to the last row's down station
+set hop_from [get_cells -quiet u_in_port.in_data_q*]
+set hop_to   [get_cells -quiet u_dn_station3.*]
+if {[llength $hop_from] == 0 || [llength $hop_to] == 0} {
+  stop "no input register or row-3 down station for the long hop"
+}
+report_checks -path_delay max -from $hop_from -to $hop_to -format full_clock_expanded \
+  -fields {fanout cap slew} > [file join $out_dir long_hop_setup.rpt]
+report_checks -path_delay min -from $hop_from -to $hop_to -format full_clock_expanded \
+  -fields {fanout cap slew} > [file join $out_dir long_hop_hold.rpt]
+
 # ============================================================================
 # Bus segments
 # ============================================================================
