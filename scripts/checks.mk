@@ -30,6 +30,7 @@ check_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 check-all:
 	@status=0; \
 	for check in flat shift xprop targets; do $(check_make) check-$$check || status=1; done; \
+	$(check_make) latency-netlist || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -153,3 +154,16 @@ check-supply:
 	@SUPPLY_LEFS="$(supply_lefs)" SUPPLY_DEF=$(BUILD)/$(LEVEL)/place/$(LEVEL).def \
 	  openroad -no_init -exit scripts/supply_pins.tcl 2>&1 | grep -E '^SUPPLY (PASS|FAIL)' ; \
 	  exit $${PIPESTATUS[0]}
+
+# ============================================================================
+# Latency on the routed netlists
+# ============================================================================
+
+# Reads the finished netlists as they are, and never rebuilds them.
+LATENCY_NETLIST_DIR ?= $(BUILD)/latency_netlist
+
+.PHONY: latency-netlist
+latency-netlist:
+	@BUILD_DIR=$(LATENCY_NETLIST_DIR) TOP_NETLIST=$(TOP_FINISH)/rona_mxq.v \
+	  SLICE_NETLIST=$(SLICE_FINISH)/mxq_slice.v PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) \
+	  sh tests/latency/run.sh --netlist

@@ -75,12 +75,35 @@ module mxq_latency_tb;
   // Register taps
   // ==========================================================================
 
-  logic [SLICES-1:0] tap_in_valid;
-  logic [127:0]      tap_in_data   [SLICES];
-  logic [SLICES-1:0] tap_row_valid;
-  logic [63:0]       tap_row_field [SLICES];
-  logic [SLICES-1:0] tap_col_valid;
-  logic [63:0]       tap_col_field [SLICES];
+  wire                      top_in_valid;
+  wire                      top_in_type;
+  wire  [1023:0]            top_in_data;
+  wire  [1:0]               top_out_valid;
+  wire  [7:0]               top_row_mask;
+  wire  [511:0]             top_row_data;
+  wire  [7:0]               top_col_mask;
+  wire  [511:0]             top_col_data;
+  wire  [SLICES-1:0]        tap_in_valid;
+  wire  [SLICES-1:0][127:0] tap_in_data;
+  wire  [SLICES-1:0]        tap_row_valid;
+  wire  [SLICES-1:0][63:0]  tap_row_field;
+  wire  [SLICES-1:0]        tap_col_valid;
+  wire  [SLICES-1:0][63:0]  tap_col_field;
+
+  // The routed netlists keep the register names, but as flat escaped names
+  // of single flops. Their taps are written from the netlists at run time.
+`ifdef LATENCY_NETLIST
+  `include "latency_taps.svh"
+`else
+  assign top_in_valid     = dut.u_in_port.in_valid_q;
+  assign top_in_type      = dut.u_in_port.in_type_q;
+  assign top_in_data      = dut.u_in_port.in_data_q;
+  assign top_out_valid[0] = dut.u_out_row.valid_q;
+  assign top_row_mask     = dut.u_out_row.mask_q;
+  assign top_row_data     = dut.u_out_row.data_q;
+  assign top_out_valid[1] = dut.u_out_col.valid_q;
+  assign top_col_mask     = dut.u_out_col.mask_q;
+  assign top_col_data     = dut.u_out_col.data_q;
 
 `define MXQ_SLICE_TAP(n) \
   assign tap_in_valid[n]  = dut.u_slice``n``.u_wr_ctrl.in_valid_q; \
@@ -100,24 +123,24 @@ module mxq_latency_tb;
   `MXQ_SLICE_TAP(7)
 
 `undef MXQ_SLICE_TAP
+`endif
 
   // Observed copies: the skewed slice sees its input register and the top
   // output register one cycle late, so both of its paths gain a cycle.
-  logic [SLICES-1:0] late_in_valid;
-  logic [127:0]      late_in_data [SLICES];
-  logic [1:0]        late_out_valid;
-  logic [7:0]        late_out_mask [2];
-  logic [511:0]      late_out_data [2];
+  logic [SLICES-1:0]        late_in_valid;
+  logic [SLICES-1:0][127:0] late_in_data;
+  logic [1:0]               late_out_valid;
+  logic [7:0]               late_out_mask [2];
+  logic [511:0]             late_out_data [2];
 
   always @(posedge clk) begin
-    late_in_valid     <= tap_in_valid;
-    late_in_data      <= tap_in_data;
-    late_out_valid[0] <= dut.u_out_row.valid_q;
-    late_out_mask[0]  <= dut.u_out_row.mask_q;
-    late_out_data[0]  <= dut.u_out_row.data_q;
-    late_out_valid[1] <= dut.u_out_col.valid_q;
-    late_out_mask[1]  <= dut.u_out_col.mask_q;
-    late_out_data[1]  <= dut.u_out_col.data_q;
+    late_in_valid    <= tap_in_valid;
+    late_in_data     <= tap_in_data;
+    late_out_valid   <= top_out_valid;
+    late_out_mask[0] <= top_row_mask;
+    late_out_data[0] <= top_row_data;
+    late_out_mask[1] <= top_col_mask;
+    late_out_data[1] <= top_col_data;
   end
 
   function automatic bit seen_in_valid(input int s);
@@ -137,14 +160,10 @@ module mxq_latency_tb;
       valid = late_out_valid[axis];
       mask  = late_out_mask[axis];
       data  = late_out_data[axis];
-    end else if (axis == 0) begin
-      valid = dut.u_out_row.valid_q;
-      mask  = dut.u_out_row.mask_q;
-      data  = dut.u_out_row.data_q;
     end else begin
-      valid = dut.u_out_col.valid_q;
-      mask  = dut.u_out_col.mask_q;
-      data  = dut.u_out_col.data_q;
+      valid = top_out_valid[axis];
+      mask  = (axis == 0) ? top_row_mask : top_col_mask;
+      data  = (axis == 0) ? top_row_data : top_col_data;
     end
     return valid === 1'b1 && mask[s] === 1'b1 && data[64 * s +: 64] === field;
   endfunction
@@ -223,25 +242,28 @@ module mxq_latency_tb;
       end
     end
 
-    // input direction
-    if (top_in_cycle < 0 && dut.u_in_port.in_valid_q === 1'b1 && dut.u_in_port.in_type_q === 1'b0 &&
-        dut.u_in_port.in_data_q === marker)
-      top_in_cycle = cycle;
-    for (int s = 0; s < SLICES; s++)
-      if (slice_in_cycle[s] < 0 && seen_in_valid(s) === 1'b1 && seen_in_data(s) === marker[128 * s +: 128])
-        slice_in_cycle[s] = cycle;
+    // Measure only once the link is up. A random start, as in a two-state
+    // run, can show a valid in a slice output register before its reset.
+    if (rst_n && in_link_up === 1'b1) begin
+      // input direction
+      if (top_in_cycle < 0 && top_in_valid === 1'b1 && top_in_type === 1'b0 && top_in_data === marker)
+        top_in_cycle = cycle;
+      for (int s = 0; s < SLICES; s++)
+        if (slice_in_cycle[s] < 0 && seen_in_valid(s) === 1'b1 && seen_in_data(s) === marker[128 * s +: 128])
+          slice_in_cycle[s] = cycle;
 
-    // output direction, first field of each slice and axis
-    for (int axis = 0; axis < 2; axis++)
-      for (int s = 0; s < SLICES; s++) begin
-        if (slice_out_cycle[axis][s] < 0 && ((axis == 0) ? tap_row_valid[s] : tap_col_valid[s]) === 1'b1) begin
-          slice_out_cycle[axis][s] = cycle;
-          first_field[axis][s]     = (axis == 0) ? tap_row_field[s] : tap_col_field[s];
+      // output direction, first field of each slice and axis
+      for (int axis = 0; axis < 2; axis++)
+        for (int s = 0; s < SLICES; s++) begin
+          if (slice_out_cycle[axis][s] < 0 && ((axis == 0) ? tap_row_valid[s] : tap_col_valid[s]) === 1'b1) begin
+            slice_out_cycle[axis][s] = cycle;
+            first_field[axis][s]     = (axis == 0) ? tap_row_field[s] : tap_col_field[s];
+          end
+          if (slice_out_cycle[axis][s] >= 0 && top_out_cycle[axis][s] < 0 &&
+              seen_at_top(axis, s, first_field[axis][s]))
+            top_out_cycle[axis][s] = cycle;
         end
-        if (slice_out_cycle[axis][s] >= 0 && top_out_cycle[axis][s] < 0 &&
-            seen_at_top(axis, s, first_field[axis][s]))
-          top_out_cycle[axis][s] = cycle;
-      end
+    end
 
     if (all_measured())
       done = 1'b1;
