@@ -31,6 +31,7 @@ check-all:
 	@status=0; \
 	for check in flat shift xprop targets; do $(check_make) check-$$check || status=1; done; \
 	$(check_make) latency-netlist || status=1; \
+	$(check_make) check-monitors || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -167,3 +168,18 @@ latency-netlist:
 	@BUILD_DIR=$(LATENCY_NETLIST_DIR) TOP_NETLIST=$(TOP_FINISH)/rona_mxq.v \
 	  SLICE_NETLIST=$(SLICE_FINISH)/mxq_slice.v PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) \
 	  sh tests/latency/run.sh --netlist
+
+# ============================================================================
+# Tile store and clock gate monitors
+# ============================================================================
+
+# Every bench run again with monitors bound to the register files and clock
+# gates of the RTL. Sign-off's bench may not reach inside the design, so
+# these checks run here.
+.PHONY: check-monitors
+check-monitors:
+	@mkdir -p $(CHECK_DIR)/monitors
+	@CACHE_DIR=$(CHECK_DIR)/monitors/sim BENCH_FILES=tb/rona_mxq_monitors.f \
+	  sh tools/sim_bench.sh -DMXQ_MONITORS; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "MONITORS PASS"; else echo "MONITORS FAIL"; fi; \
+	  exit $$status

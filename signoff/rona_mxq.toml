@@ -65,6 +65,18 @@ command = "bash tests/latency/run.sh"
 says    = "LATENCY FAIL"
 
 [[fault]]
+name    = "bank_write_no_beat"
+patch   = "tests/faults/bank_write_no_beat.patch"
+command = "make check-monitors"
+says    = "in a cycle without a data beat"
+
+[[fault]]
+name    = "write_clock_inverted"
+patch   = "tests/faults/write_clock_inverted.patch"
+command = "make check-monitors"
+says    = "away from a rising edge of clk"
+
+[[fault]]
 name    = "model_case"
 patch   = "tests/faults/model_case.patch"
 command = "make test-model"

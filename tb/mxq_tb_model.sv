@@ -176,6 +176,21 @@ package mxq_tb_model;
   endfunction
 
   // ==========================================================================
+  // Tile store bank map
+  // ==========================================================================
+
+  // Bank of word (R, 2j + word) of beat 8R + j
+  function automatic int beat_bank(input int beat, input int word);
+    int row;
+    int column;
+    int upper;
+    row    = beat / 8;
+    column = 2 * (beat % 8) + word;
+    upper  = (row > column) ? 1 : (row < column) ? 0 : row % 2;
+    return (row + column) % 2 + 2 * upper;
+  endfunction
+
+  // ==========================================================================
   // Slice model
   // ==========================================================================
 

@@ -7,6 +7,9 @@
 module rona_mxq_tb;
 
   import mxq_tb_model::*;
+`ifdef MXQ_MONITORS
+  import mxq_tb_monitors::*;
+`endif
 
   localparam int IN_CREDITS    = 8;
   localparam int OUT_CREDITS   = 16;
@@ -147,6 +150,17 @@ module rona_mxq_tb;
   int           port_last_slot [2];
   int           port_beats [2];
 
+  int           tiles_written;
+`ifdef MXQ_MONITORS
+  // data beats from the pins to the slice input register (top, down
+  // station, slice), and the bank writes of the tile being written
+  bit           path_known;
+  bit           path_reset [3];
+  bit           path_beat [3];
+  int           path_count;
+  int           tile_writes [SLICES][BANKS];
+`endif
+
   // ==========================================================================
   // Clock
   // ==========================================================================
@@ -154,7 +168,14 @@ module rona_mxq_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+`ifdef MXQ_MONITORS
+      if (clk == 1'b0)
+        clock_rose();
+`endif
+      clk = ~clk;
+    end
   end
 
   // ==========================================================================
@@ -162,6 +183,9 @@ module rona_mxq_tb;
   // ==========================================================================
 
   task automatic finish_run();
+`ifdef MXQ_MONITORS
+    take_faults();
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -176,6 +200,17 @@ module rona_mxq_tb;
     if (errors >= ERROR_LIMIT)
       finish_run();
   endtask
+
+`ifdef MXQ_MONITORS
+  // Faults found by the bound monitors, reported without the error limit
+  // because finish_run takes them too
+  task automatic take_faults();
+    while (faults.size() != 0) begin
+      errors++;
+      $error("%s cycle %0d: %s", test_name, cycle, faults.pop_front());
+    end
+  endtask
+`endif
 
   // ==========================================================================
   // Test program tasks
@@ -289,6 +324,14 @@ module rona_mxq_tb;
     logic credit;
     cycle++;
     reset_checks();
+`ifdef MXQ_MONITORS
+    write_checks();
+    if (cycle == 1)
+      monitor_checks();
+    take_faults();
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+`endif
     port_step(0, out_row_valid, out_row_mask, out_row_data, out_row_scale, credit);
     out_row_credit = credit | (junk_offer && rst_n == 1'b0);
     port_step(1, out_col_valid, out_col_mask, out_col_data, out_col_scale, credit);
@@ -363,6 +406,90 @@ module rona_mxq_tb;
       credits_after_link = 0;
     link_seen = link_now;
   endtask
+
+`ifdef MXQ_MONITORS
+  // ==========================================================================
+  // Tile store writes and clock gates
+  // ==========================================================================
+
+  // Every register file and every slice's clock gates must carry a monitor,
+  // or the checks below would pass on nothing.
+  task automatic monitor_checks();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < BANKS; b++)
+        if (bank_monitors[s][b] != 1)
+          fail($sformatf("slice %0d bank %0d has %0d write monitors, expected 1", s, b,
+                         bank_monitors[s][b]));
+      if (gate_monitors[s] < SLICE_GATES)
+        fail($sformatf("slice %0d has %0d clock gate monitors, expected %0d", s,
+                       gate_monitors[s], SLICE_GATES));
+    end
+  endtask
+
+  // At the falling edge after edge k, the writes of edge k are compared with
+  // the data beat that sat in the slice input register before it. The copy
+  // of the path then takes the pins as edge k sampled them. It is known once
+  // rst_n has been sampled low at three edges in a row, because the slice
+  // registers start from any state.
+  task automatic write_checks();
+    bit beat;
+    int want [BANKS];
+    int got;
+
+    beat = path_reset[2] && path_beat[2];
+    for (int b = 0; b < BANKS; b++)
+      want[b] = 0;
+    if (beat) begin
+      want[beat_bank(path_count, 0)]++;
+      want[beat_bank(path_count, 1)]++;
+    end
+
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        got               = bank_writes[s][b];
+        bank_writes[s][b] = 0;
+        if (!path_known)
+          continue;
+        if (got > want[b] && !beat)
+          fail($sformatf("slice %0d bank %0d written %0d times in a cycle without a data beat",
+                         s, b, got));
+        else if (got != want[b])
+          fail($sformatf("slice %0d bank %0d written %0d times for beat %0d, expected %0d",
+                         s, b, got, path_count, want[b]));
+        tile_writes[s][b] += got;
+      end
+
+    if (path_known && beat && path_count == TILE_BEATS - 1) begin
+      for (int s = 0; s < SLICES; s++)
+        for (int b = 0; b < BANKS; b++)
+          if (tile_writes[s][b] != TILE_BEATS / 2)
+            fail($sformatf("slice %0d bank %0d: %0d writes in a complete tile, expected %0d",
+                           s, b, tile_writes[s][b], TILE_BEATS / 2));
+      tiles_written++;
+    end
+
+    // advance the copy by edge k
+    if (!path_reset[2] || (beat && path_count == TILE_BEATS - 1)) begin
+      path_count = 0;
+      for (int s = 0; s < SLICES; s++)
+        for (int b = 0; b < BANKS; b++)
+          tile_writes[s][b] = 0;
+    end else if (beat) begin
+      path_count++;
+    end
+    path_beat[2]  = path_reset[2] && path_beat[1];
+    path_beat[1]  = path_reset[1] && path_beat[0];
+    path_beat[0]  = path_reset[0] && in_valid === 1'b1 && in_type === 1'b0;
+    path_reset[2] = path_reset[1];
+    path_reset[1] = path_reset[0];
+    path_reset[0] = (rst_n === 1'b1);
+    if (reset_edges >= 3) begin
+      path_known   = 1'b1;
+      path_beat[2] = 1'b0;
+    end
+  endtask
+
+`endif
 
   // ==========================================================================
   // Write port model
@@ -1038,6 +1165,18 @@ module rona_mxq_tb;
     last_progress        = 0;
     stall_pattern        = STALLS_NONE;
     port_tile_end_stalls = 1'b0;
+    tiles_written        = 0;
+`ifdef MXQ_MONITORS
+    path_known           = 1'b0;
+    path_count           = 0;
+    for (int i = 0; i < 3; i++) begin
+      path_reset[i] = 1'b0;
+      path_beat[i]  = 1'b0;
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++)
+        tile_writes[s][b] = 0;
+`endif
     for (int s = 0; s < SLICES; s++)
       want_word[s] = DEFAULT_WORD;
     for (int axis = 0; axis < 2; axis++) begin
@@ -1093,8 +1232,8 @@ module rona_mxq_tb;
       "config_mid":  run_config_mid();
       default:       fail({"unknown test ", test_name});
     endcase
-    $display("%s: %0d tiles sent, %0d row and %0d column beats checked", test_name, tiles_sent,
-             port_beats[0], port_beats[1]);
+    $display("%s: %0d tiles sent, %0d row and %0d column beats checked, %0d tiles written",
+             test_name, tiles_sent, port_beats[0], port_beats[1], tiles_written);
     finish_run();
   end
 
