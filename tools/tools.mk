@@ -30,6 +30,10 @@ pnr_cmd = FLOW_BUILD=$(abspath $(BUILD)) FLOW_LEVEL=$(1) FLOW_IN=$(abspath $(3))
 netlist_cmd = DB_IN=$(abspath $(1)) NETLIST_OUT=$(abspath $(2)) \
               $(PNR) -no_init -threads $(THREADS) -exit tools/write_netlist.tcl > $(basename $(2)).log 2>&1
 
+# Flow script outside the stages, its settings in the environment; $(1)
+# script, $(2) log
+flow_script_cmd = $(PNR) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
 # ============================================================================
 # Equivalence
 # ============================================================================
