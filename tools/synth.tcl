@@ -19,8 +19,8 @@ foreach lib $::env(LIB_SLOW) {
 }
 read_liberty $::env(SRAM_LIB)
 
-# At the top the slice is a hardened block. Its view is read once the slice
-# layout has written one, else the block is timed by the default guesses.
+# At the top the slice is a hardened block, timed by the default guesses
+# unless SLICE_LIB names a view of it.
 if {$level eq "rona_mxq" && [info exists ::env(SLICE_LIB)] && $::env(SLICE_LIB) ne ""} {
     read_liberty $::env(SLICE_LIB)
 }
