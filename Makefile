@@ -53,8 +53,10 @@ CELL_LEFS := $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt_tag_$(vt))_1x_220
 # only enter by the swap or by instantiation.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-# Slow view of the hardened slice for the top's synthesis, once one exists.
-SLICE_LIB ?= $(wildcard $(BUILD)/mxq_slice/views/mxq_slice_slow.lib)
+# The top's synthesis times the slice as a black box, whatever the build
+# folder already holds, so that a build does not depend on earlier runs. The
+# top's layout stages read the slice's views.
+SLICE_LIB ?=
 
 # ============================================================================
 # Sources
@@ -237,3 +239,155 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory check-all || status=1; \
 	exit $$status
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# The hand-off folder is written anew from both routed levels once the flat
+# timing check has passed. HANDOFF_RUN names the run in the manifest.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_RUN     ?= unrecorded
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
+
+# Largest difference, in ps, between a view and flat timing at any port bit
+PORT_TOLERANCE ?= 3
+
+# KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+handoff_top     := $(HANDOFF_DIR)/rona_mxq
+handoff_slice   := $(HANDOFF_DIR)/mxq_slice
+handoff_budgets := $(HANDOFF_DIR)/budgets
+top_views       := $(TOP_BUILD)/views
+port_dir        := $(CHECK_DIR)/port_timing
+
+handoff_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),-dirty)
+handoff_make   = $(MAKE) --no-print-directory
+
+.PHONY: handoff handoff-views handoff-files handoff-ports handoff-manifest
+
+handoff: finish-slice finish-top check-flat
+	@$(handoff_make) handoff-views
+	@$(handoff_make) handoff-files
+	@$(handoff_make) handoff-ports
+	@$(handoff_make) handoff-manifest
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+
+# Each mode and corner has a session of its own, as the slice's views have.
+# The func slow session writes the abstract, whose supply pins are then
+# taken from the routed grid.
+handoff-views:
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    echo "rona_mxq view $$mode $$corner"; \
+	    mkdir -p $(top_views)/$$mode; \
+	    FLOW_BUILD=$(abspath $(BUILD)) FLOW_LEVEL=rona_mxq FLOW_CORNERS=$$corner \
+	    FLOW_IN=$(abspath $(TOP_FINISH)/rona_mxq.odb) FLOW_OUT=$(abspath $(top_views))/$$mode \
+	    FLOW_SDC=$(abspath constraints)/rona_mxq.$$mode.sdc \
+	    $(call flow_script_cmd,flow/common/block_views.tcl,$(top_views)/$$mode/views_$$corner.log) \
+	    || { echo "rona_mxq view $$mode $$corner failed, see $(top_views)/$$mode/views_$$corner.log"; exit 1; }; \
+	  done; \
+	done
+	@LEF_DB=$(TOP_FINISH)/rona_mxq.odb LEF_IN=$(top_views)/func/rona_mxq.lef LEF_OUT=$(top_views)/rona_mxq.lef \
+	  LEF_DESIGN=rona_mxq LEF_SUPPLY_LAYERS="M8 M9" \
+	  $(call flow_script_cmd,scripts/handoff_lef.tcl,$(top_views)/lef.log); \
+	  status=$$?; grep -E '^LEF (DONE|FAIL)' $(top_views)/lef.log || echo "LEF FAIL: no verdict in $(top_views)/lef.log"; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+
+# The kit has one extraction rules file, so a level's SPEF serves every
+# corner and is copied under each corner's name. The register file has no
+# layout in the kit, so its cell stays empty in both GDS files.
+handoff-files:
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(handoff_top)/shift $(handoff_slice) $(handoff_budgets)
+	@echo "hand-off rona_mxq"
+	@cp $(TOP_FINISH)/rona_mxq.gds $(top_views)/rona_mxq.lef constraints/rona_mxq.func.sdc \
+	  constraints/rona_mxq.shift.sdc $(handoff_top)/
+	@cp $(TOP_BUILD)/place/scan_chains.rpt $(handoff_top)/rona_mxq_scan_chains.rpt
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(top_views)/func/rona_mxq_$$corner.lib $(handoff_top)/ && \
+	  cp $(top_views)/shift/rona_mxq_$$corner.lib $(handoff_top)/shift/ && \
+	  cp $(TOP_FINISH)/rona_mxq.spef $(handoff_top)/rona_mxq_$$corner.spef || exit 1; \
+	done
+	@{ echo "// Routed netlist of rona_mxq with its mxq_slice module, written by make handoff"; \
+	   cat $(SLICE_FINISH)/mxq_slice.v $(TOP_FINISH)/rona_mxq.v; } > $(handoff_top)/rona_mxq.v
+	@$(KLAYOUT_PYTHON) scripts/handoff_gds.py --gds $(handoff_top)/rona_mxq.gds --top rona_mxq \
+	  --lef $(handoff_top)/rona_mxq.lef --block mxq_slice 8 $(SLICE_FINISH)/mxq_slice.gds --empty fakeregfile_128x64
+	@echo "hand-off mxq_slice"
+	@cp $(SLICE_FINISH)/mxq_slice.gds $(SLICE_FINISH)/mxq_slice.v $(SLICE_BUILD)/views/mxq_slice.lef \
+	  $(SLICE_BUILD)/views/mxq_slice_scan_chains.rpt constraints/mxq_slice.func.sdc \
+	  constraints/mxq_slice.shift.sdc $(handoff_slice)/
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SLICE_BUILD)/views/mxq_slice_$$corner.lib $(handoff_slice)/ && \
+	  cp $(SLICE_FINISH)/mxq_slice.spef $(handoff_slice)/mxq_slice_$$corner.spef || exit 1; \
+	done
+	@$(KLAYOUT_PYTHON) scripts/handoff_gds.py --gds $(handoff_slice)/mxq_slice.gds --top mxq_slice \
+	  --lef $(handoff_slice)/mxq_slice.lef --empty fakeregfile_128x64
+	@echo "hand-off budgets and bus plan"
+	@cp $(CHECK_DIR)/flat/flat_budgets.csv $(CHECK_DIR)/flat/flat_segments.csv \
+	  $(CHECK_DIR)/flat/flat_segments_by_corner.csv $(CHECK_DIR)/flat/flat_timing.rpt $(handoff_budgets)/
+	@$(PYTHON) scripts/handoff_bus_plan.py --def $(TOP_FINISH)/rona_mxq.def --slice-def $(SLICE_FINISH)/mxq_slice.def \
+	  $(foreach lef,$(CHECK_LEFS) $(SLICE_BUILD)/views/mxq_slice.lef,--lef $(lef)) \
+	  --flat $(CHECK_DIR)/flat --commit $(handoff_commit) --out $(handoff_budgets)
+
+# ----------------------------------------------------------------------------
+# Port timing
+# ----------------------------------------------------------------------------
+
+# The sessions read the hand-off's own views, netlist, SPEF and SDC, so they
+# prove those files too. A flat session keeps its result while its inputs
+# are unchanged.
+
+# $(1) view or flat, $(2) mode, $(3) corner
+port_session = ( PORT_SOURCE=$(1) PORT_MODE=$(2) PORT_CORNER=$(3) PORT_SDC=$(handoff_top)/rona_mxq.$(2).sdc \
+                 PORT_NETLIST=$(handoff_top)/rona_mxq.v \
+                 PORT_VIEW=$(handoff_top)/$(if $(filter shift,$(2)),shift/)rona_mxq_$(3).lib \
+                 PORT_TOP_SPEF=$(handoff_top)/rona_mxq_$(3).spef PORT_SLICE_SPEF=$(handoff_slice)/mxq_slice_$(3).spef \
+                 PORT_OUT=$(port_dir)/$(1)_$(2)_$(3).csv PLATFORM_DIR=$(PLATFORM_DIR) \
+                 $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl \
+                 > $(port_dir)/$(1)_$(2)_$(3).log 2>&1; \
+               status=$$?; \
+               grep -E '^PORT (DONE|FAIL)|^Error' $(port_dir)/$(1)_$(2)_$(3).log \
+                 || echo "PORT FAIL $(1) $(2) $(3): no verdict in $(port_dir)/$(1)_$(2)_$(3).log"; \
+               exit $$status )
+
+# $(1) mode, $(2) corner
+port_flat_inputs = $(handoff_top)/rona_mxq.v $(handoff_top)/rona_mxq_$(2).spef $(handoff_slice)/mxq_slice_$(2).spef \
+                   $(handoff_top)/rona_mxq.$(1).sdc scripts/port_timing.tcl
+
+# $(1) mode, $(2) corner
+define port_rule
+.PHONY: handoff-ports-$(1)-$(2)
+handoff-ports-$(1)-$(2):
+	@mkdir -p $(port_dir)
+	$$(call stage,rona_mxq,flat ports $(1) $(2),$$(call port_flat_inputs,$(1),$(2)),$(port_dir)/flat_$(1)_$(2).csv, \
+	  $$(call port_session,flat,$(1),$(2)))
+	@$$(call port_session,view,$(1),$(2))
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call port_rule,$(mode),$(corner)))))
+
+handoff-ports: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-ports-$(mode)-$(corner)))
+	@$(PYTHON) scripts/port_timing.py --sessions $(port_dir) $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) --tolerance $(PORT_TOLERANCE) \
+	  --csv $(handoff_top)/port_timing.csv --rst $(handoff_top)/port_timing.rst \
+	  --label "make handoff at commit $(handoff_commit), run $(HANDOFF_RUN)"
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+
+handoff-manifest:
+	@$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
+	  --note '*.spef=The kit has one extraction rules file, so the SPEF of every corner is the same.' \
+	  --note '*.gds=fakeregfile_128x64 is an empty cell, because the kit has no layout for it.' \
+	  --note 'rona_mxq/shift/*.lib=Shift mode view (scan_en high).'

@@ -30,7 +30,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with TIMING_VIEW set to 1, because a view would
+# count this driver into every arc of the block.
+if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
 set_load 10 [all_outputs]
 
 # ============================================================================
