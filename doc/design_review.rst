@@ -162,7 +162,8 @@ interface document.
        hop (bus plan, section 5).
      - flat timing check, long-hop paths of each mode and corner; latency
        bench, 2 cycles down and up in every slice
-     - open until the release run
+     - closed: 197.3 ps (21.0%) routed at func slow, latency 2 and 2 on the
+       RTL and the routed netlists (r11)
    * - R3-2
      - The bus plan planned the spine on M5 and M7 and the station-to-slice
        hops on M4 and M6, while the router put part of every spine segment
@@ -172,23 +173,31 @@ interface document.
        plan gives the router's layers (spine M3, M5 and M7, hops M2 to M7)
        and sizes the spine on M5 and M7 alone (section 8.3).
      - bus plan tables (planned and routed layers, flat slack per segment)
-     - open until the release run
+     - closed: every segment meets in the flat timing, worst setup 176.6 ps
+       and hold 25.3 ps (r11)
    * - R3-3
      - Bank 3 is written in a cycle without a data beat. The word is always
        overwritten before it is read, so no output shows it, and the mutant
        survived the top's draw.
      - low
      - Each tile writes 64 words in each bank, and no bank is written in a
-       cycle without a data beat (section 4.2). The bench counts every
-       bank's writes per tile and fails on an extra one.
-     - bench, mutant draw of the top
-     - open until the release run
+       cycle without a data beat (section 4.2). Monitors on the register
+       files count every bank's writes per beat and per tile and fail on an
+       extra one.
+     - tile store monitors (``make check-monitors``), planted fault
+       ``bank_write_no_beat``; mutant draw of the top
+     - closed: monitors pass on the RTL and catch the planted fault; the
+       mutant still survives the sign-off draw, whose bench may not look
+       inside the design (r11)
    * - R3-4
      - The bank 1 write clock gate takes the inverted clock, so the bank is
        written at the falling edge with the same address and data. No output
        shows it, and the mutant survived the slice's draw.
      - low
      - A gated clock rises only at a rising edge of ``clk`` (section 7.2).
-       The bench asserts it at the output of every clock gate.
-     - bench, mutant draw of the slice
-     - open until the release run
+       Monitors assert it at the output of every clock gate.
+     - tile store monitors (``make check-monitors``), planted fault
+       ``write_clock_inverted``; mutant draw of the slice
+     - closed: monitors pass on the RTL and catch the planted fault; the
+       mutant still survives the sign-off draw, whose bench may not look
+       inside the design (r11)

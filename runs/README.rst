@@ -44,6 +44,8 @@ r08   ``15a5965``  rona_mxq   sign-off, 6 checks fail         +71.6   0       +1
 r09b  ``c8109da``  rona_mxq   power and ir pass               n/a     n/a     n/a    0         0    100,576
 r10   ``ef29741``  mxq_slice  clean build, sign-off PASS      +32.8   0       +8.2   n/a       0    8,596
 r10   ``ef29741``  rona_mxq   clean build, sign-off PASS      +152.7  0       +3.3   0         0    100,576
+r11   ``e03ae34``  mxq_slice  release, sign-off PASS          +32.8   0       +8.2   n/a       0    8,596
+r11   ``e03ae34``  rona_mxq   release, sign-off PASS          +152.7  0       +3.3   0         0    100,576
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
@@ -74,3 +76,6 @@ The records are the files below.
   and the ECO stage for slew.
 * ``r10_signoff.rst`` records the clean build and sign-off of both levels,
   with SIGNOFF PASS at both and every own check passing.
+* ``r11_release.rst`` records release 1.0: the build from a fresh clone,
+  SIGNOFF PASS at both levels under the release bars, the own checks, the
+  hand-off views, and the changes judged since r10.
