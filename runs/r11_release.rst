@@ -53,7 +53,7 @@ hold slack                 +8.2 ps             +3.3 ps
 power                      37.1 mW             322.6 mW
 static IR drop             0.40%               1.34%
 router violations, DRC     0, 0                0, 0
-mutants caught             survivor 5          survivor 97
+mutant survivors           1 (mutant 5)        1 (mutant 97)
 =========================  ==================  ==================
 
 The top's thinnest hold margin is the path from the ``rst_n`` pin to the top
@@ -165,10 +165,10 @@ notes, section 4).
 ------
 
 CI of commit ``e03ae34`` ran from a fresh clone, with ``env -i``, an empty
-``HOME`` and a plain ``PATH``, and passed its 14 steps in about 9 minutes. Its
-new first part installs Debian packages that are missing (the Python venv
-module, Verilator, make, g++ and patch) and fails when one of the machine's
-own tools is missing.
+``HOME`` and a plain ``PATH``, and passed its 14 steps in about 9 minutes.
+Its new first part installs the Debian packages that are missing (the
+Python venv module, Verilator, make, g++ and patch) and fails when one of
+the machine's own tools is missing.
 
 4 Not checked
 =============
