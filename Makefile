@@ -213,10 +213,172 @@ check-floorplan:
 	  openroad -no_init -exit flow/check_floorplan.tcl
 
 # ============================================================================
+# Release 1.1
+# ============================================================================
+
+# Release 1.1 adds the round-up scale rule as a functional ECO on the routed
+# layouts of 1.0. The sources of 1.0 stay as they are, and the change to the
+# RTL, specification, model and bench is one patch, which is applied to a
+# copy of the source folders. The top's RTL does not change, so the top keeps
+# the synthesis of 1.0.
+ECO_BUILD := $(BUILD)/eco1
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_PATCH ?= eco/round_up.patch
+ECO_TREES := rtl tb model doc tests scripts
+
+eco_slice := $(ECO_BUILD)/mxq_slice
+eco_top   := $(ECO_BUILD)/rona_mxq
+
+.PHONY: eco1-patch eco1-src eco1-synth eco1-equiv eco1-lint eco1-test-model eco1-latency
+.PHONY: eco1-slice eco1-slice-finish eco1-top eco1-layout
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+# The patch is written from a working copy whose commit ECO_BASE holds the
+# sources of 1.0. New files that git does not track yet are added as well.
+ECO_WORK ?=
+ECO_BASE ?= base
+
+eco1-patch:
+	@test -n "$(ECO_WORK)" || { echo "eco1-patch: ECO_WORK must name the working copy"; exit 1; }
+	@( git -C $(ECO_WORK) diff --no-color --no-ext-diff $(ECO_BASE) -- $(ECO_TREES) || exit 1; \
+	   for file in $$(git -C $(ECO_WORK) ls-files --others --exclude-standard -- $(ECO_TREES)); do \
+	     git -C $(ECO_WORK) diff --no-color --no-ext-diff --no-index /dev/null $$file; \
+	     [ $$? -le 1 ] || exit 1; \
+	   done ) > $(ECO_PATCH).new || { rm -f $(ECO_PATCH).new; exit 1; }
+	@mv $(ECO_PATCH).new $(ECO_PATCH)
+	@echo "eco1-patch: $(ECO_PATCH) from $(ECO_WORK) against $(ECO_BASE)"
+	@grep '^+++ b/' $(ECO_PATCH) | cut -c7- | sed 's/^/  /'
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# Folders that the patch names beyond the usual ones are copied too. The
+# patch must apply without fuzz, so a patch made against other sources
+# fails here, and the copy is then removed.
+eco_trees        = $(sort $(ECO_TREES) $(wildcard $(shell sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $(ECO_PATCH) 2>/dev/null)))
+eco_source_files = $(sort $(shell find $(eco_trees) -type f -not -path '*/__pycache__/*' 2>/dev/null))
+
+eco1-src:
+	$(call stage,release 1.1,sources,$(eco_source_files) $(ECO_PATCH),$(ECO_BUILD)/src.log, \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -R $(eco_trees) $(ECO_SRC)/ && \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) \
+	    | tee $(ECO_BUILD)/src.log || { rm -rf $(ECO_SRC); exit 1; })
+
+# The patched slice is synthesized as 1.0's was, from the copy's RTL.
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.sv))' \
+           MODEL_FILES='$$(sort $$(wildcard $(ECO_SRC)/model/*.v $(ECO_SRC)/model/*.sv))'
+
+eco1-synth: eco1-src
+	@$(eco_make) synth-slice
+
+# The patched synthesis against the patched RTL, and the netlist of the
+# ECO's finished slice against that synthesis once it exists
+eco1-equiv: eco1-synth
+	@$(eco_make) equiv LEVEL=mxq_slice
+
+eco1-lint: eco1-src
+	@$(eco_make) lint
+
+eco1-test-model: eco1-src $(BUILD)/venv/bin/pytest
+	$(BUILD)/venv/bin/python -m pytest -q $(ECO_SRC)/tests/test_model.py
+
+# The latency bench on the patched RTL
+eco1-latency: eco1-src
+	BUILD_DIR=$(abspath $(ECO_BUILD))/latency sh $(ECO_SRC)/tests/latency/run.sh
+
+# ----------------------------------------------------------------------------
+# ECO layouts
+# ----------------------------------------------------------------------------
+
+# Scripts in eco/ other than the three of the steps are shared by them.
+eco_step_files   := eco/mxq_slice.tcl eco/mxq_slice_finish.tcl eco/rona_mxq.tcl
+eco_shared_files  = $(filter-out $(eco_step_files) $(ECO_PATCH),$(sort $(wildcard eco/*)))
+
+# FLOW_RELEASED_BUILD names the build of 1.0, whose reports the steps read.
+# $(1) level, $(2) input database, $(3) output database, $(4) script, $(5) more settings
+eco_step_cmd = FLOW_BUILD=$(abspath $(ECO_BUILD)) FLOW_RELEASED_BUILD=$(abspath $(BUILD)) FLOW_LEVEL=$(1) \
+               FLOW_IN=$(abspath $(2)) FLOW_OUT=$(abspath $(3)) $(5) \
+               $(call flow_script_cmd,$(4),$(basename $(3)).log) \
+               || { tail -n 20 $(basename $(3)).log; exit 1; }
+
+# The steps source 1.0's stage scripts and the router's own ECO commands in
+# tools/, so all of flow/ and tools/eco.* count among their inputs.
+# $(1) level, $(2) step script
+eco_step_inputs = $(2) $(eco_shared_files) $(flow_files) $(sort $(wildcard constraints/$(1).*.sdc)) \
+                  tools/tools.mk $(sort $(wildcard tools/eco.*))
+
+eco1-slice: finish-slice eco1-synth
+	$(call stage,mxq_slice,release 1.1 eco, \
+	  $(call result,mxq_slice,finish) $(eco_slice)/synth/mxq_slice.v $(call eco_step_inputs,mxq_slice,eco/mxq_slice.tcl), \
+	  $(eco_slice)/eco/mxq_slice.odb, \
+	  $(call eco_step_cmd,mxq_slice,$(call result,mxq_slice,finish),$(eco_slice)/eco/mxq_slice.odb,eco/mxq_slice.tcl, \
+	    FLOW_PATCH=$(abspath $(eco_slice)/synth/mxq_slice.v)))
+
+eco1-slice-finish: eco1-slice
+	$(call stage,mxq_slice,release 1.1 finish, \
+	  $(eco_slice)/eco/mxq_slice.odb $(call eco_step_inputs,mxq_slice,eco/mxq_slice_finish.tcl), \
+	  $(eco_slice)/finish/mxq_slice.odb, \
+	  $(call eco_step_cmd,mxq_slice,$(eco_slice)/eco/mxq_slice.odb,$(eco_slice)/finish/mxq_slice.odb,eco/mxq_slice_finish.tcl))
+
+# The top of 1.0 is timed again with the new slice's views, and its GDS takes
+# the new slice.
+eco_slice_views = $(eco_slice)/views/mxq_slice.lef \
+                  $(foreach corner,slow typical fast,$(eco_slice)/views/mxq_slice_$(corner).lib) \
+                  $(eco_slice)/finish/mxq_slice.gds
+
+eco1-top: finish-top eco1-slice-finish
+	$(call stage,rona_mxq,release 1.1 finish, \
+	  $(call result,rona_mxq,finish) $(eco_slice_views) $(call eco_step_inputs,rona_mxq,eco/rona_mxq.tcl), \
+	  $(eco_top)/finish/rona_mxq.odb, \
+	  $(call eco_step_cmd,rona_mxq,$(call result,rona_mxq,finish),$(eco_top)/finish/rona_mxq.odb,eco/rona_mxq.tcl))
+
+eco1-layout: eco1-top
+
+# ----------------------------------------------------------------------------
+# Own checks of 1.1
+# ----------------------------------------------------------------------------
+
+# The checks of 1.0, pointed at the layouts, sign-off reports and sources of
+# 1.1. The ECO steps write their chain reports where 1.0's stages do.
+eco_check_vars = SOURCE_DIR=$(ECO_SRC) BENCH_DESIGN=designs/rona_mxq_eco1.json \
+                 SLICE_BUILD=$(eco_slice) TOP_BUILD=$(eco_top) CHECK_DIR=$(ECO_BUILD)/checks \
+                 SLICE_REPORT=$(SIGNOFF_DIR)/mxq_slice_eco1/report.json \
+                 TOP_REPORT=$(SIGNOFF_DIR)/rona_mxq_eco1/report.json \
+                 LATENCY_NETLIST_DIR=$(ECO_BUILD)/latency_netlist HANDOFF_DIR=$(ECO_BUILD)/handoff
+
+.PHONY: check-all-eco1 check-monitors-eco1 check-eco1-limits check-views-eco1
+
+check-all-eco1: eco1-src
+	@status=0; \
+	$(MAKE) --no-print-directory check-all $(eco_check_vars) || status=1; \
+	$(MAKE) --no-print-directory check-views-eco1 || status=1; \
+	exit $$status
+
+# Port timing of the slice's views of 1.1 against those of 1.0, at the port
+# budgets' load, as a table for the run record
+check-views-eco1:
+	@mkdir -p $(ECO_BUILD)/checks
+	@$(PYTHON) scripts/compare_views.py --before $(BUILD)/mxq_slice/views --after $(eco_slice)/views \
+	  --corner slow --corner typical --corner fast --slew 20 --load 11 --rst $(ECO_BUILD)/checks/views.rst
+
+check-monitors-eco1: eco1-src
+	@$(MAKE) --no-print-directory check-monitors $(eco_check_vars)
+
+# Sign-off's lock check does not tie a configuration named after its release
+# to the level's locked limits, so this check does.
+check-eco1-limits:
+	@$(PYTHON) scripts/eco_limits.py --pair signoff/mxq_slice.toml signoff/mxq_slice_eco1.toml \
+	  --pair signoff/rona_mxq.toml signoff/rona_mxq_eco1.toml
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
-.PHONY: layout signoff signoff-slice signoff-top
+.PHONY: layout signoff signoff-slice signoff-top signoff-eco1-slice signoff-eco1-top
 
 SIGNOFF_JOBS ?= 8
 
@@ -230,14 +392,24 @@ signoff-slice: finish-slice
 signoff-top: finish-top
 	signoff run signoff/rona_mxq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# Every level from its sources to GDS, both sign-off runs and the project's
-# own checks. A failure of one does not stop the others, and the target
-# fails if any failed.
+signoff-eco1-slice: eco1-slice-finish
+	signoff run signoff/mxq_slice_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-eco1-top: eco1-top
+	signoff run signoff/rona_mxq_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Both releases from their sources to GDS, the four sign-off runs and the
+# project's own checks of each release. Release 1.0 comes first, since the
+# ECO starts from its routed layouts. A failure of one does not stop the
+# others, and the target fails if any failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory check-all || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1-top || status=1; \
+	$(MAKE) --no-print-directory check-all-eco1 || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -245,7 +417,9 @@ signoff:
 # ============================================================================
 
 # The hand-off folder is written anew from both routed levels once the flat
-# timing check has passed. HANDOFF_RUN names the run in the manifest.
+# timing check has passed. HANDOFF_RUN names the run in the manifest, and
+# RELEASE the release: 1.1 by default, in the ECO's build folder, or 1.0.
+RELEASE         ?= 1.1
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_RUN     ?= unrecorded
 HANDOFF_CORNERS := slow typical fast
@@ -266,9 +440,18 @@ port_dir        := $(CHECK_DIR)/port_timing
 handoff_commit = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),-dirty)
 handoff_make   = $(MAKE) --no-print-directory
 
-.PHONY: handoff handoff-views handoff-files handoff-ports handoff-manifest
+.PHONY: handoff handoff-release handoff-views handoff-files handoff-ports handoff-manifest
 
-handoff: finish-slice finish-top check-flat
+handoff_layout_1.0 := finish-slice finish-top
+handoff_layout_1.1 := eco1-layout
+handoff_vars_1.0   :=
+handoff_vars_1.1    = $(eco_check_vars)
+
+handoff: $(handoff_layout_$(RELEASE))
+	@test -n "$(handoff_layout_$(RELEASE))" || { echo "handoff: RELEASE must be 1.0 or 1.1, not '$(RELEASE)'"; exit 1; }
+	@$(handoff_make) handoff-release $(handoff_vars_$(RELEASE))
+
+handoff-release: check-flat
 	@$(handoff_make) handoff-views
 	@$(handoff_make) handoff-files
 	@$(handoff_make) handoff-ports
@@ -286,7 +469,7 @@ handoff-views:
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "rona_mxq view $$mode $$corner"; \
 	    mkdir -p $(top_views)/$$mode; \
-	    FLOW_BUILD=$(abspath $(BUILD)) FLOW_LEVEL=rona_mxq FLOW_CORNERS=$$corner \
+	    FLOW_BUILD=$(abspath $(TOP_BUILD)/..) FLOW_LEVEL=rona_mxq FLOW_CORNERS=$$corner \
 	    FLOW_IN=$(abspath $(TOP_FINISH)/rona_mxq.odb) FLOW_OUT=$(abspath $(top_views))/$$mode \
 	    FLOW_SDC=$(abspath constraints)/rona_mxq.$$mode.sdc \
 	    $(call flow_script_cmd,flow/common/block_views.tcl,$(top_views)/$$mode/views_$$corner.log) \
@@ -312,7 +495,7 @@ handoff-files:
 	@echo "hand-off rona_mxq"
 	@cp $(TOP_FINISH)/rona_mxq.gds $(top_views)/rona_mxq.lef constraints/rona_mxq.func.sdc \
 	  constraints/rona_mxq.shift.sdc $(handoff_top)/
-	@cp $(TOP_BUILD)/place/scan_chains.rpt $(handoff_top)/rona_mxq_scan_chains.rpt
+	@cp $(TOP_CHAINS) $(handoff_top)/rona_mxq_scan_chains.rpt
 	@for corner in $(HANDOFF_CORNERS); do \
 	  cp $(top_views)/func/rona_mxq_$$corner.lib $(handoff_top)/ && \
 	  cp $(top_views)/shift/rona_mxq_$$corner.lib $(handoff_top)/shift/ && \

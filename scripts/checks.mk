@@ -15,6 +15,19 @@ SLICE_FINISH ?= $(SLICE_BUILD)/finish
 TOP_FINISH   ?= $(TOP_BUILD)/finish
 SIGNOFF_DIR  ?= $(BUILD)/signoff
 
+# Scan chains as stitched, and the sign-off runs that read each layout
+SLICE_CHAINS ?= $(SLICE_BUILD)/place/scan_chains.rpt
+TOP_CHAINS   ?= $(TOP_BUILD)/place/scan_chains.rpt
+SLICE_REPORT ?= $(SIGNOFF_DIR)/mxq_slice/report.json
+TOP_REPORT   ?= $(SIGNOFF_DIR)/rona_mxq/report.json
+
+# Root of the RTL, models and benches that the checks read. Another release
+# gives its own copy of the sources, and BENCH_DESIGN a design JSON whose
+# bench runs replace the default list.
+SOURCE_DIR   ?= .
+BENCH_DESIGN ?=
+source_root   = $(if $(filter .,$(SOURCE_DIR)),,$(SOURCE_DIR)/)
+
 # Four-state run of the simulator
 XPROP_RUN ?= tools/checks/xprop.sh
 
@@ -65,19 +78,20 @@ check-flat: $(foreach session,func_slow func_fast shift_slow shift_fast,$(CHECK_
 check-shift:
 	@echo "scan shift mxq_slice"
 	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py --level mxq_slice \
-	  --netlist $(SLICE_FINISH)/mxq_slice.v --chains $(SLICE_BUILD)/place/scan_chains.rpt \
+	  --netlist $(SLICE_FINISH)/mxq_slice.v --chains $(SLICE_CHAINS) \
 	  --work $(CHECK_DIR)/shift/mxq_slice --threads $(THREADS)
 	@echo "scan shift rona_mxq"
 	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py --level rona_mxq \
 	  --netlist $(SLICE_FINISH)/mxq_slice.v --netlist $(TOP_FINISH)/rona_mxq.v \
-	  --chains $(TOP_BUILD)/place/scan_chains.rpt --work $(CHECK_DIR)/shift/rona_mxq --threads $(THREADS)
+	  --chains $(TOP_CHAINS) --work $(CHECK_DIR)/shift/rona_mxq --threads $(THREADS)
 
 # ============================================================================
 # Four-state reset
 # ============================================================================
 
-XPROP_SOURCES := $(sort $(wildcard rtl/*.sv)) model/fakeregfile_128x64.v model/ICGx1_ASAP7_75t_R.v
-XPROP_BENCH   := scripts/xprop_tb.sv
+XPROP_SOURCES = $(sort $(wildcard $(source_root)rtl/*.sv)) $(source_root)model/fakeregfile_128x64.v \
+                $(source_root)model/ICGx1_ASAP7_75t_R.v
+XPROP_BENCH   = $(source_root)scripts/xprop_tb.sv
 
 # The RTL and the final netlists run the same bench. The netlists take cell
 # models made from the kit's Liberty at run time.
@@ -116,8 +130,8 @@ check-slvt:
 # Each level's sign-off report must have read the layout that is built now.
 check-ir:
 	@$(PYTHON) scripts/ir_levels.py \
-	  --report mxq_slice=$(SIGNOFF_DIR)/mxq_slice/report.json --layout mxq_slice=$(SLICE_FINISH)/mxq_slice.def \
-	  --report rona_mxq=$(SIGNOFF_DIR)/rona_mxq/report.json --layout rona_mxq=$(TOP_FINISH)/rona_mxq.def
+	  --report mxq_slice=$(SLICE_REPORT) --layout mxq_slice=$(SLICE_FINISH)/mxq_slice.def \
+	  --report rona_mxq=$(TOP_REPORT) --layout rona_mxq=$(TOP_FINISH)/rona_mxq.def
 
 check-clocks: $(foreach corner,slow typical fast,$(CHECK_DIR)/flat/func_$(corner)/done)
 	@$(PYTHON) scripts/clock_levels.py --flat $(CHECK_DIR)/flat --corner slow --corner typical --corner fast
@@ -175,11 +189,12 @@ latency-netlist:
 
 # Every bench run again with monitors bound to the register files and clock
 # gates of the RTL. Sign-off's bench may not reach inside the design, so
-# these checks run here.
+# these checks run here. The file list names its sources from SOURCE_DIR.
 .PHONY: check-monitors
 check-monitors:
 	@mkdir -p $(CHECK_DIR)/monitors
-	@CACHE_DIR=$(CHECK_DIR)/monitors/sim BENCH_FILES=tb/rona_mxq_monitors.f \
-	  sh tools/sim_bench.sh -DMXQ_MONITORS; status=$$?; \
+	@cd $(SOURCE_DIR) && CACHE_DIR=$(abspath $(CHECK_DIR))/monitors/sim BENCH_FILES=tb/rona_mxq_monitors.f \
+	  BENCH_DESIGN=$(if $(BENCH_DESIGN),$(abspath $(BENCH_DESIGN))) \
+	  sh $(abspath tools/sim_bench.sh) -DMXQ_MONITORS; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "MONITORS PASS"; else echo "MONITORS FAIL"; fi; \
 	  exit $$status
