@@ -9,7 +9,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Rows DR-1 to DR-8 and the one finding not taken come from the
 review of the plan, and rows R2-1 to R2-3 from the review of the changes that
 answered it. Rows R3-1 to R3-4 give the changes to the specification after
-the sign-off of run r10, each with the case that called for it. Each row gives the failing case, its severity, the fix or the
+the sign-off of run r10, each with the case that called for it. Rows E-1 to
+E-4 come from the review of the plan of release 1.1, the round-up scale rule
+made as a functional ECO on the routed layouts of release 1.0. Each row gives the failing case, its severity, the fix or the
 reason for none, the test or run that covers it, and its state. Sections named
 in the table are those of the Rona-MXQ specification and the Rona-MXQ
 interface document.
@@ -201,3 +203,66 @@ interface document.
      - closed: monitors pass on the RTL and catch the planted fault; the
        mutant still survives the sign-off draw, whose bench may not look
        inside the design (r11)
+   * - E-1
+     - Tile 0 is E2M1, tile 1 E2M3 and tile 2 E4M3 (buffer 0 again) under
+       the round-up rule. Beat 0 of tile 2 holds the largest element of row
+       0 and column 0 with a mantissa that is over for E2M1 and not for
+       E4M3. If the over bit were formed at the write of beat 0 from the
+       buffer's format, which is loaded at that same edge, the block would
+       take E2M1's threshold and a scale one too high, and the first tile
+       after reset would read a format with no reset value.
+     - high
+     - The running maxima carry a 2-bit mantissa class that does not depend
+       on the format, and the over bit is formed at the tile end from the
+       tile's own format and rule (specification, section 2.3).
+     - bench run test=rule (scenarios rule_formats, rule_change,
+       rule_config_mid and rule_reset); model tests of the class and the
+       over bit
+     - closed: every bench run passes on the patched RTL and on the ECO
+       netlists (r13)
+   * - E-2
+     - Release 1.0's slice ECO stage starts with the removal of every filler,
+       then a repair that removes and resizes buffers and a full
+       legalization, which moves start cells to make room for new ones.
+     - high
+     - The ECO fixes every start cell before anything is placed, takes out
+       fillers only within 2 um of a new cell, legalizes the new cells
+       alone, repairs with the start cells and the nets that only join them
+       held as they are, and keeps the released wires of the nets that gain
+       loads. The frozen check carries goals of no moved and no resized start
+       cell.
+     - sign-off frozen check of the ECO's slice against 1.0's routed slice,
+       and its goals
+     - closed: 0 start cells moved or resized, 32 removed and 2,059 added
+       (r13)
+   * - E-3
+     - As logic beside 1.0's maxima the change needs the class compares, the
+       class registers of every running maximum, an over bit and an
+       increment: about 2,000 cells around the column registers of a slice
+       routed at 59.5%, not a few hundred.
+     - medium
+     - The size is taken from the patched RTL's synthesis against 1.0's, the
+       free sites around the block-maximum registers are measured before
+       anything is placed, and a rebuild inside 1.0's outline and pins stands
+       as the fallback.
+     - ECO placement run: cells added, free sites of the window, placed
+       timing of the column loop
+     - closed: patch 1,320 cells; 719 um2 of free sites in the window around
+       the maxima against 217 um2 of new logic; column class loop +108 ps at
+       placement; no fallback needed (r12, r13)
+   * - E-4
+     - A new flop on a leaf of the slice's tree that also clocks a port
+       register would move the clock of that register. The station to slice
+       clock check has 7 ps to spare (23.0 of 30 ps) and flat hold 8 ps, and
+       a top whose netlist and tree are kept can't make up for it.
+     - medium
+     - New flops go only on leaves that clock no port register, at most 12
+       on each, and the slice's port timing views after the ECO are compared
+       with 1.0's at every corner. The top keeps its netlist, placement,
+       clock tree, pins and outline.
+     - port view comparison, clock check between levels, flat timing of the
+       ECO'd design
+     - closed: the views differ by up to 11.7 ps at slow, because the new
+       wiring adds capacitance to the slice's clock trunks; the clock check
+       gives 29.1 of 30 ps and flat timing +23 ps setup and +8 ps hold, so no
+       top fix is needed (r13)
