@@ -13,6 +13,22 @@ mxq_slice,setup_slack_ns,0.032751
 mxq_slice,synth_cells,20670
 mxq_slice,timed_endpoints,21288
 mxq_slice,wire_length_um,138086
+mxq_slice_eco1,bench_cycles,2097
+mxq_slice_eco1,bench_input_rate_pct,96.17
+mxq_slice_eco1,cell_area_um2,3963.18
+mxq_slice_eco1,core_area_um2,8196.53
+mxq_slice_eco1,die_area_um2,8595.9
+mxq_slice_eco1,eco_added_per_patch_cell,1.55985
+mxq_slice_eco1,eco_removed_per_patch_cell,0.0242424
+mxq_slice_eco1,excepted_endpoints,0
+mxq_slice_eco1,exceptions,3
+mxq_slice_eco1,hold_slack_ns,0.007869
+mxq_slice_eco1,period_ns,0.941
+mxq_slice_eco1,power_mw,37.9092
+mxq_slice_eco1,setup_slack_ns,0.032751
+mxq_slice_eco1,synth_cells,21990
+mxq_slice_eco1,timed_endpoints,22116
+mxq_slice_eco1,wire_length_um,166268
 rona_mxq,bench_cycles,2097
 rona_mxq,bench_input_rate_pct,96.17
 rona_mxq,cell_area_um2,3225.62
@@ -27,3 +43,17 @@ rona_mxq,setup_slack_ns,0.152669
 rona_mxq,synth_cells,9023
 rona_mxq,timed_endpoints,22512
 rona_mxq,wire_length_um,642976
+rona_mxq_eco1,bench_cycles,2097
+rona_mxq_eco1,bench_input_rate_pct,96.17
+rona_mxq_eco1,cell_area_um2,3225.62
+rona_mxq_eco1,core_area_um2,99132.6
+rona_mxq_eco1,die_area_um2,100576
+rona_mxq_eco1,excepted_endpoints,0
+rona_mxq_eco1,exceptions,2
+rona_mxq_eco1,hold_slack_ns,0.003254
+rona_mxq_eco1,period_ns,0.941
+rona_mxq_eco1,power_mw,328.883
+rona_mxq_eco1,setup_slack_ns,0.152669
+rona_mxq_eco1,synth_cells,9023
+rona_mxq_eco1,timed_endpoints,22512
+rona_mxq_eco1,wire_length_um,642976
