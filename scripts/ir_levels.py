@@ -3,14 +3,19 @@
 # ir_levels.py : static IR drop of both levels added per rail
 # ============================================================================
 
-# Seen to fail on a bad input: with no sign-off report of the top the run
-# prints "IR FAIL: no sign-off report of rona_mxq at ..." and exits 1.
+# Seen to fail on bad inputs: with no sign-off report of the top the run
+# prints "IR FAIL: no sign-off report of rona_mxq at ..." and exits 1, and
+# with release 1.0's slice DEF given for the report of the ECO's slice, which
+# reads that DEF as the start of its frozen check, "IR FAIL:
+# build/mxq_slice/finish/mxq_slice.def is not the layout that
+# signoff/mxq_slice_eco1.toml signs off (build/eco1/mxq_slice/finish/mxq_slice.def)".
 
 import argparse
 import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 LIMIT_PCT = 3.0
@@ -24,14 +29,23 @@ def rail_drops(level, path, layout):
     if not check:
         raise ValueError(f"{path} has no ir check")
 
-    # A report of another layout would judge the wrong drop.
-    recorded = {Path(name).name: digest for name, digest in report.get("inputs", {}).items()}
+    # A report of another layout would judge the wrong drop. Inputs go by
+    # their whole path, since an ECO's report also reads its start layout,
+    # which has the same file name.
+    recorded = {Path(name).resolve(): digest for name, digest in report.get("inputs", {}).items()}
     if layout is not None:
         if not layout.is_file():
             raise ValueError(f"no layout of {level} at {layout}")
         digest = hashlib.sha256(layout.read_bytes()).hexdigest()
-        if recorded.get(layout.name) != digest:
+        if recorded.get(layout.resolve()) != digest:
             raise ValueError(f"{path} was not made on {layout}")
+        config = Path("signoff") / f"{report.get('name')}.toml"
+        if not config.is_file():
+            raise ValueError(f"no configuration {config} for the report {path}")
+        with config.open("rb") as stream:
+            final = tomllib.load(stream).get("files", {}).get("def")
+        if final is None or Path(final).resolve() != layout.resolve():
+            raise ValueError(f"{layout} is not the layout that {config} signs off ({final})")
 
     drops = {}
     for item in check.get("items", []):
