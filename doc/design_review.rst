@@ -262,7 +262,7 @@ interface document.
        clock tree, pins and outline.
      - port view comparison, clock check between levels, flat timing of the
        ECO'd design
-     - closed: the views differ by up to 11.7 ps at slow, because the new
+     - closed: the views differ by up to 11.2 ps at slow, because the new
        wiring adds capacitance to the slice's clock trunks; the clock check
        gives 29.1 of 30 ps and flat timing +23 ps setup and +8 ps hold, so no
        top fix is needed (r13)

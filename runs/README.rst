@@ -46,11 +46,19 @@ r10   ``ef29741``  mxq_slice  clean build, sign-off PASS      +32.8   0       +8
 r10   ``ef29741``  rona_mxq   clean build, sign-off PASS      +152.7  0       +3.3   0         0    100,576
 r11   ``e03ae34``  mxq_slice  release, sign-off PASS          +32.8   0       +8.2   n/a       0    8,596
 r11   ``e03ae34``  rona_mxq   release, sign-off PASS          +152.7  0       +3.3   0         0    100,576
+r12a  ``46bb5e2``  mxq_slice  ECO, first trial                -19.7   -32.3   +11.9  n/a       0    8,596
+r12b  ``46bb5e2``  mxq_slice  ECO, repair on released nets    -44.0   -101.3  +11.9  n/a       0    8,596
+r12h  ``46bb5e2``  mxq_slice  ECO, sign-off PASS              +32.8   0       +7.9   n/a       0    8,596
+r12h  ``46bb5e2``  rona_mxq   1.0's top with the ECO's slice  +152.7  0       +3.3   0         0    100,576
+r13   ``9f00949``  mxq_slice  release 1.1, sign-off PASS      +32.8   0       +7.9   n/a       0    8,596
+r13   ``9f00949``  rona_mxq   release 1.1, sign-off PASS      +152.7  0       +3.3   0         0    100,576
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
 stopped. Those of r06a and r06c are after global routing, and r03a gives the
-figures of the sign-off.
+figures of the sign-off. The runs r12a and r12b give the slice's own
+extraction after the ECO, and r12h its sign-off; the runs of r12 used the
+ECO script of the commit named, as it stood at each trial.
 
 2 Records
 =========
@@ -79,3 +87,9 @@ The records are the files below.
 * ``r11_release.rst`` records release 1.0: the build from a fresh clone,
   SIGNOFF PASS at both levels under the release bars, the own checks, the
   hand-off views, and the changes judged since r10.
+* ``r12_eco.rst`` records the ECO of release 1.1 on the slice: the patch's
+  size, the free sites around the block maxima, the trials of repair, clock
+  and scan, and the port timing that the new wiring moved.
+* ``r13_release_1_1.rst`` records release 1.1: the build of both releases
+  from a fresh clone, SIGNOFF PASS at both levels of both under the release
+  bars, the frozen figures, the own checks and the hand-off.

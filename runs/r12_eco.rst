@@ -23,6 +23,15 @@ all 1,728 cells that the netlist change adds. The ECO could therefore be
 placed without moving a start cell, and no rebuild inside 1.0's outline was
 needed.
 
+The picture shows where the 2,059 cells of run r12h went (red), over the
+start cells (grey) and the register files (blue); it was drawn by
+``scripts/eco_picture.py`` from the DEF of 1.0 and of the ECO. Most of them
+lie around the block maxima at the north-west, next to the input pins.
+
+.. image:: pictures/mxq_slice_eco1_cells.png
+   :width: 220
+   :alt: cells that the ECO added to the slice
+
 2 Netlist change
 ================
 
