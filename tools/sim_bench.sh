@@ -40,7 +40,7 @@ fi
 status=0
 while IFS= read -r args; do
   poppy sim --threads 4 --build-threads 4 --cache "$cache" -f "$files" \
-    --top rona_mxq_tb "$@" $args +period_ns=0.941 < /dev/null > "$cache.log" 2>&1
+    --top rona_mxq_tb "$@" $args +period_ns=${BENCH_PERIOD_NS:-0.941} < /dev/null > "$cache.log" 2>&1
   rc=$?
   result=$(grep -E '^BENCH (PASS|FAIL)' "$cache.log" | tail -1)
   echo "$args: ${result:-no verdict} (exit $rc)"

@@ -51,7 +51,13 @@ set_design_rules -same_polarity
 # Constraints
 # ============================================================================
 
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+# A speed grade (FLOW_GRADE, such as 1200) has functional constraints of its
+# own, named after the level and the grade.
+set sdc constraints/$level.func.sdc
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    set sdc constraints/${level}_$::env(FLOW_GRADE).func.sdc
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates. Registers are passed over, since they have no cell yet.
 set registers [dict create]
