@@ -65,8 +65,15 @@ SLICE_LIB ?=
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 MODEL_FILES := $(sort $(wildcard model/*.v model/*.sv))
 
+# A speed grade other than the 941 ps one (FLOW_GRADE, such as 1200) reads
+# the functional constraints constraints/LEVEL_GRADE.func.sdc and the layout
+# settings flow/grade_GRADE.tcl. It is built in a folder of its own, by the
+# targets of its release below.
+FLOW_GRADE ?=
+grade_suffix = $(if $(FLOW_GRADE),_$(FLOW_GRADE))
+
 export THREADS PLATFORM_DIR LIB_SLOW LIB_EQUIV SRAM_LIB SRAM_LEF TECH_LEF CELL_LEFS
-export DONT_USE_CELLS SLICE_LIB RTL_FILES
+export DONT_USE_CELLS SLICE_LIB RTL_FILES FLOW_GRADE FLOW_PINS_BUILD
 
 # ============================================================================
 # Stages
@@ -90,7 +97,7 @@ define stage
 	fi
 endef
 
-KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)
+KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))
 
 # The top repairs its last limit and slack misses on the routed database
 # before the fill.
@@ -110,17 +117,22 @@ result = $(BUILD)/$(1)/$(2)/$(1).$(if $(filter synth,$(2)),v,odb)
 # and those after it.
 flow_files   = $(sort $(shell find flow -type f 2>/dev/null))
 stage_files  = $(foreach level,mxq_slice rona_mxq,$(foreach stage,$(sort $(stages_slice) $(stages_top)),flow/$(level)/$(stage).tcl))
-shared_files = $(filter-out $(stage_files),$(flow_files))
+grade_files  = $(filter-out flow/grade_$(FLOW_GRADE).tcl,$(wildcard flow/grade_*.tcl))
+shared_files = $(filter-out $(stage_files) $(grade_files),$(flow_files))
 
 # The top's layout reads the slice's abstract and views.
-block_views_rona_mxq = $(sort $(wildcard $(BUILD)/mxq_slice/views/*.lef $(BUILD)/mxq_slice/views/*.lib))
+block_views_rona_mxq = $(sort $(wildcard $(BUILD)/mxq_slice/views/*.lef $(BUILD)/mxq_slice/views/*.lib \
+                         $(if $(FLOW_GRADE),$(BUILD)/mxq_slice/views/balance/*.lib)))
 
-synth_inputs = $(RTL_FILES) constraints/$(1).func.sdc tools/synth.tcl tools/tools.mk \
+synth_inputs = $(RTL_FILES) constraints/$(1)$(grade_suffix).func.sdc tools/synth.tcl tools/tools.mk \
                $(if $(filter rona_mxq,$(1)),$(SLICE_LIB))
 
 # $(1) level, $(2) stage, $(3) previous stage
+level_sdc    = $(if $(FLOW_GRADE),constraints/$(1)$(grade_suffix).func.sdc constraints/$(1).shift.sdc, \
+                 $(sort $(wildcard constraints/$(1).*.sdc)))
 stage_inputs = $(call result,$(1),$(3)) flow/$(1)/$(2).tcl $(shared_files) \
-               $(sort $(wildcard constraints/$(1).*.sdc)) tools/tools.mk $(block_views_$(1))
+               $(call level_sdc,$(1)) tools/tools.mk $(block_views_$(1)) \
+               $(if $(and $(FLOW_PINS_BUILD),$(filter floorplan,$(2))),$(FLOW_PINS_BUILD)/$(1)/floorplan/$(1).def)
 
 # ============================================================================
 # Synthesis
@@ -375,10 +387,146 @@ check-eco1-limits:
 	  --pair signoff/rona_mxq.toml signoff/rona_mxq_eco1.toml
 
 # ============================================================================
+# Release 2.0: the 1,200 MHz grade
+# ============================================================================
+
+# Release 2.0 lays out the function of release 1.1 again at 833 ps, from
+# synthesis to GDS, inside 1.0's outlines and pins. Its sources are 1.1's
+# patched copy with the grade's own patches in grade/1200/, if any, applied
+# after the round-up patch. The stages of 1.0 build it in a folder of its
+# own, with FLOW_GRADE set, so 1.0 and 1.1 keep their inputs and results.
+GRADE         := 1200
+GRADE_BUILD   := $(BUILD)/g$(GRADE)
+GRADE_SRC     := $(GRADE_BUILD)/src
+GRADE_PATCHES := $(sort $(wildcard grade/$(GRADE)/*.patch))
+
+# SLVT may enter by repair on the critical cones, up to 35% of the cells.
+GRADE_VT := RVT LVT
+
+grade_slice := $(GRADE_BUILD)/mxq_slice
+grade_top   := $(GRADE_BUILD)/rona_mxq
+
+.PHONY: g1200-src g1200-synth g1200-slice g1200-top g1200-layout g1200-equiv g1200-lint g1200-latency
+.PHONY: g1200-test-model
+
+g1200-src: eco1-src
+	$(call stage,release 2.0,sources,$(sort $(shell find $(ECO_SRC) -type f -not -path '*/__pycache__/*')) \
+	    $(GRADE_PATCHES),$(GRADE_BUILD)/src.log, \
+	  rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_BUILD) && cp -R $(ECO_SRC) $(GRADE_SRC) && \
+	  { echo "release 2.0 sources: release 1.1's copy with $(words $(GRADE_PATCHES)) patches of the grade"; \
+	    for patch in $(GRADE_PATCHES); do \
+	      patch -p1 -d $(GRADE_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	    done; } | tee $(GRADE_BUILD)/src.log || { rm -rf $(GRADE_SRC); exit 1; })
+
+# The grade's floorplans take their pins from those of 1.0 (FLOW_PINS_BUILD).
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_GRADE=$(GRADE) VT='$(GRADE_VT)' \
+             FLOW_PINS_BUILD=$(abspath $(BUILD)) \
+             RTL_FILES='$$(sort $$(wildcard $(GRADE_SRC)/rtl/*.sv))' \
+             MODEL_FILES='$$(sort $$(wildcard $(GRADE_SRC)/model/*.v $(GRADE_SRC)/model/*.sv))'
+
+g1200-synth: g1200-src
+	@$(grade_make) synth
+
+g1200-slice: g1200-src floorplan-slice
+	@$(grade_make) finish-slice
+
+g1200-top: g1200-slice floorplan-top
+	@$(grade_make) finish-top
+
+g1200-layout: g1200-top
+
+# Through a given stage, such as GRADE_STAGE=place-slice
+GRADE_STAGE ?= place-slice
+.PHONY: g1200-stage
+g1200-stage: g1200-src
+	@$(grade_make) $(GRADE_STAGE)
+
+g1200-equiv: g1200-synth
+	@$(grade_make) equiv LEVEL=$(LEVEL)
+
+g1200-lint: g1200-src
+	@$(grade_make) lint
+
+g1200-test-model: g1200-src $(BUILD)/venv/bin/pytest
+	$(BUILD)/venv/bin/python -m pytest -q $(GRADE_SRC)/tests/test_model.py
+
+g1200-latency: g1200-src
+	BUILD_DIR=$(abspath $(GRADE_BUILD))/latency sh $(GRADE_SRC)/tests/latency/run.sh
+
+# ----------------------------------------------------------------------------
+# Path families
+# ----------------------------------------------------------------------------
+
+# The worst late path of each path family of the slice at the slow corner,
+# at placement and once finished: the lanes' shift adders, the rounding bits
+# to the output code, the SRAM read, the column maximum's loop, the clock
+# gates' enables and the worst of all. FAMILY_GRADE empty reads 1.1's
+# finished slice at 941 ps for comparison.
+FAMILY_GRADE ?= $(GRADE)
+family_build  = $(if $(FAMILY_GRADE),$(grade_slice),$(eco_slice))
+family_stages = $(if $(FAMILY_GRADE),place finish,finish)
+
+.PHONY: g1200-families
+g1200-families:
+	@for stage in $(family_stages); do \
+	  FLOW_GRADE=$(FAMILY_GRADE) FLOW_BUILD=$(abspath $(family_build)/..) FLOW_LEVEL=mxq_slice FLOW_CORNERS=slow \
+	  FLOW_IN=$(abspath $(family_build))/$$stage/mxq_slice.odb \
+	  FLOW_OUT=$(abspath $(family_build))/$$stage/families_slow.rpt \
+	  $(call flow_script_cmd,flow/mxq_slice/families.tcl,$(family_build)/$$stage/families.log) \
+	  || { tail -n 5 $(family_build)/$$stage/families.log; exit 1; }; \
+	  sed -n '1,10p' $(family_build)/$$stage/families_slow.rpt; echo; \
+	done
+
+# ----------------------------------------------------------------------------
+# Own checks of 2.0
+# ----------------------------------------------------------------------------
+
+# The checks of 1.0, pointed at the grade's layouts, sign-off reports,
+# sources and constraints
+grade_check_vars = FLOW_GRADE=$(GRADE) SOURCE_DIR=$(GRADE_SRC) BENCH_DESIGN=designs/rona_mxq_$(GRADE).json \
+                   BENCH_PERIOD_NS=0.833 SLICE_BUILD=$(grade_slice) TOP_BUILD=$(grade_top) \
+                   CHECK_DIR=$(GRADE_BUILD)/checks \
+                   SLICE_REPORT=$(SIGNOFF_DIR)/mxq_slice_$(GRADE)/report.json \
+                   TOP_REPORT=$(SIGNOFF_DIR)/rona_mxq_$(GRADE)/report.json \
+                   LATENCY_NETLIST_DIR=$(GRADE_BUILD)/latency_netlist HANDOFF_DIR=$(GRADE_BUILD)/handoff
+
+.PHONY: check-all-g1200 check-flat-g1200 check-monitors-g1200
+
+check-all-g1200: g1200-src
+	@$(MAKE) --no-print-directory check-all $(grade_check_vars)
+
+check-flat-g1200:
+	@$(MAKE) --no-print-directory check-flat $(grade_check_vars)
+
+check-monitors-g1200: g1200-src
+	@$(MAKE) --no-print-directory check-monitors $(grade_check_vars)
+
+# ----------------------------------------------------------------------------
+# Checksums of 1.0 and 1.1
+# ----------------------------------------------------------------------------
+
+# The results of every stage of 1.0 and 1.1, listed with their checksums,
+# and compared with an earlier list (CHECKSUMS_COMPARE) if one is named, so
+# that a release run shows that the grade left both releases byte for byte
+# as they were. GDS files carry their write time and are not compared.
+CHECKSUM_FOLDERS := $(foreach stage,synth floorplan place cts route finish views,mxq_slice/$(stage)) \
+                    $(foreach stage,synth floorplan place cts route eco finish,rona_mxq/$(stage)) \
+                    eco1/mxq_slice/synth eco1/mxq_slice/eco eco1/mxq_slice/finish eco1/mxq_slice/views \
+                    eco1/rona_mxq/finish
+CHECKSUMS_COMPARE ?=
+
+.PHONY: checksums
+checksums:
+	@$(PYTHON) scripts/stage_checksums.py --build $(BUILD) $(foreach folder,$(CHECKSUM_FOLDERS),--folder $(folder)) \
+	  --csv $(BUILD)/checksums.csv --label "releases 1.0 and 1.1 at commit $(handoff_commit)" \
+	  $(if $(CHECKSUMS_COMPARE),--compare $(CHECKSUMS_COMPARE))
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
 .PHONY: layout signoff signoff-slice signoff-top signoff-eco1-slice signoff-eco1-top
+.PHONY: signoff-g1200-slice signoff-g1200-top
 
 SIGNOFF_JOBS ?= 8
 
@@ -398,10 +546,17 @@ signoff-eco1-slice: eco1-slice-finish
 signoff-eco1-top: eco1-top
 	signoff run signoff/rona_mxq_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# Both releases from their sources to GDS, the four sign-off runs and the
-# project's own checks of each release. Release 1.0 comes first, since the
-# ECO starts from its routed layouts. A failure of one does not stop the
-# others, and the target fails if any failed.
+signoff-g1200-slice: g1200-slice
+	signoff run signoff/mxq_slice_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-g1200-top: g1200-top
+	signoff run signoff/rona_mxq_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The three releases from their sources to GDS, the six sign-off runs and
+# the project's own checks of each release. Release 1.0 comes first, since
+# the ECO starts from its routed layouts and the grade takes its pins, and
+# the checksums of 1.0 and 1.1 are listed last. A failure of one does not
+# stop the others, and the target fails if any failed.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
@@ -410,6 +565,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco1-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1-top || status=1; \
 	$(MAKE) --no-print-directory check-all-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-g1200-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-g1200-top || status=1; \
+	$(MAKE) --no-print-directory check-all-g1200 || status=1; \
+	$(MAKE) --no-print-directory checksums || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -55,7 +55,8 @@ check-all:
 # which names them and fails.
 flat_inputs = $(wildcard $(TOP_FINISH)/rona_mxq.v $(TOP_FINISH)/rona_mxq.spef \
                 $(SLICE_FINISH)/mxq_slice.v $(SLICE_FINISH)/mxq_slice.spef \
-                constraints/rona_mxq.*.sdc) scripts/flat_timing.tcl
+                constraints/rona_mxq.*.sdc $(if $(FLOW_GRADE),constraints/rona_mxq_$(FLOW_GRADE).func.sdc)) \
+              scripts/flat_timing.tcl
 
 $(CHECK_DIR)/flat/%/done: $(flat_inputs)
 	@mkdir -p $(@D)

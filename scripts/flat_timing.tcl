@@ -38,7 +38,14 @@ foreach name {done summary.csv segments.csv budgets.csv clocks.csv pairs.csv} {
 # Inputs
 # ============================================================================
 
-set sdc           [file normalize constraints/rona_mxq.$mode.sdc]
+# A speed grade (FLOW_GRADE) has a functional SDC of its own; shift mode is
+# the same at every grade.
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+if {$grade ne "" && $mode eq "func"} {
+  set sdc [file normalize constraints/rona_mxq_$grade.func.sdc]
+} else {
+  set sdc [file normalize constraints/rona_mxq.$mode.sdc]
+}
 set top_netlist   [file join $top_dir rona_mxq.v]
 set top_spef      [file join $top_dir rona_mxq.spef]
 set slice_netlist [file join $slice_dir mxq_slice.v]
@@ -390,6 +397,8 @@ proc output_required {pin} {
   return [list $late $early]
 }
 
+# The slice's functional budgets are the same in ps at 941 and 833 ps (the
+# grades' slice SDCs derive them).
 if {$mode eq "func"} {
   array set budget {input_max 400 input_min 0 output_max 350 output_min -40}
 } else {

@@ -40,3 +40,64 @@ write_timing_model -corner $corner -library_name ${design_name}_$corner \
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $view_dir $design_name.lef]
 }
+
+# ----------------------------------------------------------------------------
+# Clock report of the slice's port registers
+# ----------------------------------------------------------------------------
+
+# A grade that balances the top on the slice's port registers (G-1 of the
+# design review's release 2.0 part) sets slice_clock_report. The report
+# gives, at this corner, the clock insertion delay from the clock pin to the
+# registers behind the data ports, and to every clock sink of the tree, and
+# a copy of the view in views/balance/ takes the port registers' range as its
+# clock tree paths, for the top's tree and clock reports.
+if {[info exists slice_clock_report] && $slice_clock_report} {
+  set data_inputs  [get_ports {rst_n in_valid in_type in_data rd_adv}]
+  set data_outputs [get_ports {rd_free row_valid row_field row_scale col_valid col_field col_scale}]
+  set port_cells [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+                    [get_fanin -to $data_outputs -startpoints_only -only_cells]]
+  set port_names {}
+  foreach cell $port_cells {
+    if {[get_full_name $cell] ne ""} {
+      dict set port_names [get_full_name $cell] 1
+    }
+  }
+  set port_min 1e30
+  set port_max -1e30
+  set tree_min 1e30
+  set tree_max -1e30
+  set port_count 0
+  set sink_count 0
+  foreach pin [all_registers -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    set tree_min [expr {min($tree_min, $early)}]
+    set tree_max [expr {max($tree_max, $late)}]
+    incr sink_count
+    if {[dict exists $port_names [get_full_name [get_property $pin instance]]]} {
+      set port_min [expr {min($port_min, $early)}]
+      set port_max [expr {max($port_max, $late)}]
+      incr port_count
+    }
+  }
+  if {$port_count == 0} {
+    error "no port registers found for the clock report"
+  }
+  set report [file join $view_dir ${design_name}_clock_$corner.rpt]
+  set stream [open $report w]
+  puts $stream "Clock insertion of $design_name at corner $corner, ps, from the clock pin (finish stage, extracted)"
+  puts $stream ""
+  puts $stream [format "%-20s %6s %8s %8s %8s" sinks count min max middle]
+  puts $stream [format "%-20s %6d %8.1f %8.1f %8.1f" "port registers" $port_count $port_min $port_max \
+                  [expr {($port_min + $port_max) / 2.0}]]
+  puts $stream [format "%-20s %6d %8.1f %8.1f %8.1f" "whole tree" $sink_count $tree_min $tree_max \
+                  [expr {($tree_min + $tree_max) / 2.0}]]
+  close $stream
+  puts [format "clock %s: port registers %.1f to %.1f ps (%d), whole tree %.1f to %.1f ps (%d)" \
+          $corner $port_min $port_max $port_count $tree_min $tree_max $sink_count]
+
+  file mkdir [file join $view_dir balance]
+  exec [flow_env PYTHON_EXE python3] [file join $flow_root flow common balance_view.py] \
+    --view [file join $view_dir ${design_name}_$corner.lib] --report $report \
+    --out [file join $view_dir balance ${design_name}_$corner.lib] >@ stdout 2>@ stderr
+}

@@ -73,11 +73,29 @@ proc flow_extract {} {
 
 # Hold repair may take the delay cells, which are barred everywhere else. One
 # of them stands for some four buffers on a path that misses by 50 ps.
+#
+# A grade may bar more cells from hold repair alone (hold_dont_use), such as
+# the SLVT buffers and delay cells, which count against the SLVT share.
+set hold_dont_use {}
+
 proc flow_repair_hold {margin} {
   global hold_cells
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $margin
+  flow_repair_hold_buffers $margin
   set_dont_use $hold_cells
+}
+
+# Hold repair with the cells that are free at the time
+proc flow_repair_hold_buffers {margin} {
+  global hold_dont_use dont_use_cells
+  if {[llength $hold_dont_use]} {
+    set_dont_use $hold_dont_use
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $hold_dont_use]} {
+    unset_dont_use $hold_dont_use
+    set_dont_use $dont_use_cells
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -169,4 +187,70 @@ proc flow_write_gds {block_gds} {
     lappend command --gds $gds
   }
   exec {*}$command >@ stdout 2>@ stderr
+}
+
+# ----------------------------------------------------------------------------
+# Pins of an earlier layout
+# ----------------------------------------------------------------------------
+
+# Signal pins {name layer x y width height placed} of a DEF's PINS section,
+# centres and sizes in um
+proc flow_def_pins {def} {
+  set stream [open $def]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+    error "no units in $def"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "no PINS section in $def"
+  }
+  set pins {}
+  foreach entry [lrange [split [string map {"\n    - " "\x01"} $section] "\x01"] 1 end] {
+    if {[string match "*+ SPECIAL*" $entry]} {
+      continue
+    }
+    if {![regexp {^(\S+) } $entry -> name]
+        || ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*;} $entry -> status x y]} {
+      error "pin entry not read in $def: [string range $entry 0 60]"
+    }
+    set name [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+    lappend pins [list $name $layer \
+                    [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}] \
+                    [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}] \
+                    [expr {$status eq "PLACED"}]]
+  }
+  return $pins
+}
+
+# Every signal pin of the design goes where the DEF has it, so that a grade
+# keeps the pins of an earlier layout. A port that the DEF lacks, or a pin of
+# the DEF that the design lacks, stops the stage.
+proc flow_copy_pins {def} {
+  set block [ord::get_db_block]
+  set wanted {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      dict set wanted [$bterm getName] 1
+    }
+  }
+  set copied 0
+  foreach pin [flow_def_pins $def] {
+    lassign $pin name layer x y width height placed
+    if {![dict exists $wanted $name]} {
+      error "pin $name of $def is not a port of the design"
+    }
+    dict unset wanted $name
+    set options [list -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]]
+    if {$placed} {
+      lappend options -placed_status
+    }
+    place_pin {*}$options
+    incr copied
+  }
+  if {[dict size $wanted]} {
+    error "[dict size $wanted] ports have no pin in $def, such as [lindex [dict keys $wanted] 0]"
+  }
+  puts "pins: $copied signal pins placed as in $def"
 }

@@ -21,8 +21,8 @@ flow_read_constraints
 # Scan ports are timed as in placement, so that hold repair covers the
 # shift paths from scan_in.
 unset_case_analysis [get_ports {scan_en scan_in}]
-set_input_delay -clock clk -max 400 [get_ports scan_in]
-set_input_delay -clock clk -min 0   [get_ports scan_in]
+set_input_delay {*}[flow_scan_in_clock] -max 400 [get_ports scan_in]
+set_input_delay {*}[flow_scan_in_clock] -min 0   [get_ports scan_in]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -33,7 +33,7 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold_buffers $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -76,6 +76,14 @@ while {1} {
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
+# A grade that keeps an earlier outline names it (fixed_die, width and
+# height in um), in place of the outline from the synthesized area.
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+  set core_width  [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+}
+
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \
@@ -168,6 +176,11 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $signal_ports -region $pin_edge:*
 place_pins -hor_layers $pin_layer -ver_layers M5
+
+# A grade that keeps an earlier layout's pins names its DEF (pins_def).
+if {[info exists pins_def]} {
+  flow_copy_pins $pins_def
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops

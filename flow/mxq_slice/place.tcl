@@ -45,8 +45,8 @@ source [file join $flow_root flow scan stitch.tcl]
 # like the other inputs, so that every switching port is buffered and the
 # shift paths get hold repair.
 unset_case_analysis [get_ports {scan_en scan_in}]
-set_input_delay -clock clk -max 400 [get_ports scan_in]
-set_input_delay -clock clk -min 0   [get_ports scan_in]
+set_input_delay {*}[flow_scan_in_clock] -max 400 [get_ports scan_in]
+set_input_delay {*}[flow_scan_in_clock] -min 0   [get_ports scan_in]
 buffer_ports -inputs -outputs
 
 # ----------------------------------------------------------------------------

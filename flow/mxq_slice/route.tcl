@@ -19,7 +19,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file [file join $report_dir congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold_buffers $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -6,7 +6,11 @@ source [file join [file dirname [info script]] .. common platform.tcl]
 source [file join $flow_root flow common stage.tcl]
 
 set design_name mxq_slice
-set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints mxq_slice.func.sdc]]
+# A speed grade (FLOW_GRADE, such as 1200) has functional constraints of its
+# own and a settings file, flow/grade_GRADE.tcl, read after these settings.
+set flow_grade  [flow_env FLOW_GRADE ""]
+set sdc_name    [expr {$flow_grade eq "" ? "mxq_slice.func.sdc" : "mxq_slice_$flow_grade.func.sdc"}]
+set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints $sdc_name]]
 set block_lefs  {}
 
 # ----------------------------------------------------------------------------
@@ -53,6 +57,21 @@ set min_clock_layer   M4
 set scan_chains      4
 set scan_first_chain 0
 
+# The flow times scan_in in functional mode so that the shift paths get hold
+# repair. Its delays count from the clock edge, or, with scan_in_at_mean,
+# from the mean clock arrival at the registers, as the constraints' budgets
+# do (the edge lies a whole tree's insertion before the first scan flops'
+# clock, which hold repair then fills with buffers).
+set scan_in_at_mean 0
+
+proc flow_scan_in_clock {} {
+  global scan_in_at_mean
+  if {$scan_in_at_mean} {
+    return $::outside
+  }
+  return [list -clock clk]
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -70,3 +89,11 @@ set hold_margin 10
 # ----------------------------------------------------------------------------
 
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+if {$flow_grade ne ""} {
+  source [file join $flow_root flow grade_$flow_grade.tcl]
+}

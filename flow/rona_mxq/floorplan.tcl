@@ -150,6 +150,11 @@ set_io_pin_constraint -pin_names [concat $names $side_ports] -region [channel_re
 
 place_pins -hor_layers $side_pin_layers -ver_layers $edge_pin_layers
 
+# A grade that keeps an earlier layout's pins names its DEF (pins_def).
+if {[info exists pins_def]} {
+  flow_copy_pins $pins_def
+}
+
 # ----------------------------------------------------------------------------
 # Fences
 # ----------------------------------------------------------------------------

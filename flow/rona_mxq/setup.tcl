@@ -7,7 +7,11 @@ source [file join $flow_root flow common stage.tcl]
 source [file join [file dirname [info script]] fences.tcl]
 
 set design_name rona_mxq
-set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints rona_mxq.func.sdc]]
+# A speed grade (FLOW_GRADE, such as 1200) has functional constraints of its
+# own and a settings file, flow/grade_GRADE.tcl, read after these settings.
+set flow_grade  [flow_env FLOW_GRADE ""]
+set sdc_name    [expr {$flow_grade eq "" ? "rona_mxq.func.sdc" : "rona_mxq_$flow_grade.func.sdc"}]
+set sdc_file    [flow_env FLOW_SDC [file join $flow_root constraints $sdc_name]]
 
 # ----------------------------------------------------------------------------
 # Slice views
@@ -111,3 +115,11 @@ set clock_cluster_diameter 20
 # The spine's vertical buses run on M5 and M7, which carry few cell pins, so
 # they keep more of their tracks than the lower layers.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.25 M7 0.10}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+if {$flow_grade ne ""} {
+  source [file join $flow_root flow grade_$flow_grade.tcl]
+}
