@@ -395,10 +395,10 @@ check-eco1-limits:
 # patched copy with the grade's own patches in grade/1200/, if any, applied
 # after the round-up patch. The stages of 1.0 build it in a folder of its
 # own, with FLOW_GRADE set, so 1.0 and 1.1 keep their inputs and results.
-GRADE         := 1200
-GRADE_BUILD   := $(BUILD)/g$(GRADE)
+GRADE_ID      := 1200
+GRADE_BUILD   := $(BUILD)/g$(GRADE_ID)
 GRADE_SRC     := $(GRADE_BUILD)/src
-GRADE_PATCHES := $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_PATCHES := $(sort $(wildcard grade/$(GRADE_ID)/*.patch))
 
 # SLVT may enter by repair on the critical cones, up to 35% of the cells.
 GRADE_VT := RVT LVT
@@ -419,7 +419,7 @@ g1200-src: eco1-src
 	    done; } | tee $(GRADE_BUILD)/src.log || { rm -rf $(GRADE_SRC); exit 1; })
 
 # The grade's floorplans take their pins from those of 1.0 (FLOW_PINS_BUILD).
-grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_GRADE=$(GRADE) VT='$(GRADE_VT)' \
+grade_make = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_GRADE=$(GRADE_ID) VT='$(GRADE_VT)' \
              FLOW_PINS_BUILD=$(abspath $(BUILD)) \
              RTL_FILES='$$(sort $$(wildcard $(GRADE_SRC)/rtl/*.sv))' \
              MODEL_FILES='$$(sort $$(wildcard $(GRADE_SRC)/model/*.v $(GRADE_SRC)/model/*.sv))'
@@ -438,7 +438,7 @@ g1200-layout: g1200-top
 # Through a given stage, such as GRADE_STAGE=place-slice
 GRADE_STAGE ?= place-slice
 .PHONY: g1200-stage
-g1200-stage: g1200-src
+g1200-stage: g1200-src floorplan-slice
 	@$(grade_make) $(GRADE_STAGE)
 
 g1200-equiv: g1200-synth
@@ -462,9 +462,10 @@ g1200-latency: g1200-src
 # to the output code, the SRAM read, the column maximum's loop, the clock
 # gates' enables and the worst of all. FAMILY_GRADE empty reads 1.1's
 # finished slice at 941 ps for comparison.
-FAMILY_GRADE ?= $(GRADE)
+FAMILY_GRADE ?= $(GRADE_ID)
 family_build  = $(if $(FAMILY_GRADE),$(grade_slice),$(eco_slice))
-family_stages = $(if $(FAMILY_GRADE),place finish,finish)
+FAMILY_STAGES ?= $(if $(FAMILY_GRADE),place finish,finish)
+family_stages  = $(FAMILY_STAGES)
 
 .PHONY: g1200-families
 g1200-families:
@@ -483,11 +484,11 @@ g1200-families:
 
 # The checks of 1.0, pointed at the grade's layouts, sign-off reports,
 # sources and constraints
-grade_check_vars = FLOW_GRADE=$(GRADE) SOURCE_DIR=$(GRADE_SRC) BENCH_DESIGN=designs/rona_mxq_$(GRADE).json \
+grade_check_vars = FLOW_GRADE=$(GRADE_ID) SOURCE_DIR=$(GRADE_SRC) BENCH_DESIGN=designs/rona_mxq_$(GRADE_ID).json \
                    BENCH_PERIOD_NS=0.833 SLICE_BUILD=$(grade_slice) TOP_BUILD=$(grade_top) \
                    CHECK_DIR=$(GRADE_BUILD)/checks \
-                   SLICE_REPORT=$(SIGNOFF_DIR)/mxq_slice_$(GRADE)/report.json \
-                   TOP_REPORT=$(SIGNOFF_DIR)/rona_mxq_$(GRADE)/report.json \
+                   SLICE_REPORT=$(SIGNOFF_DIR)/mxq_slice_$(GRADE_ID)/report.json \
+                   TOP_REPORT=$(SIGNOFF_DIR)/rona_mxq_$(GRADE_ID)/report.json \
                    LATENCY_NETLIST_DIR=$(GRADE_BUILD)/latency_netlist HANDOFF_DIR=$(GRADE_BUILD)/handoff
 
 .PHONY: check-all-g1200 check-flat-g1200 check-monitors-g1200
@@ -577,8 +578,10 @@ signoff:
 
 # The hand-off folder is written anew from both routed levels once the flat
 # timing check has passed. HANDOFF_RUN names the run in the manifest, and
-# RELEASE the release: 1.1 by default, in the ECO's build folder, or 1.0.
-RELEASE         ?= 1.1
+# RELEASE the release: 1.1 by default, in the ECO's build folder, or 1.0;
+# GRADE=1200 takes release 2.0, the 1,200 MHz grade, in its build folder.
+GRADE           ?=
+RELEASE         ?= $(if $(filter $(GRADE_ID),$(GRADE)),2.0,1.1)
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_RUN     ?= unrecorded
 HANDOFF_CORNERS := slow typical fast
@@ -603,11 +606,18 @@ handoff_make   = $(MAKE) --no-print-directory
 
 handoff_layout_1.0 := finish-slice finish-top
 handoff_layout_1.1 := eco1-layout
+handoff_layout_2.0 := g1200-layout
 handoff_vars_1.0   :=
 handoff_vars_1.1    = $(eco_check_vars)
+handoff_vars_2.0    = $(grade_check_vars)
+
+# A grade's functional constraints, copied into the hand-off under the
+# level's usual name; $(1) level
+handoff_func_sdc = constraints/$(1)$(grade_suffix).func.sdc
 
 handoff: $(handoff_layout_$(RELEASE))
-	@test -n "$(handoff_layout_$(RELEASE))" || { echo "handoff: RELEASE must be 1.0 or 1.1, not '$(RELEASE)'"; exit 1; }
+	@test -n "$(handoff_layout_$(RELEASE))" || { echo "handoff: RELEASE must be 1.0, 1.1 or 2.0 (GRADE=$(GRADE_ID)), not '$(RELEASE)'"; exit 1; }
+	@test -z "$(GRADE)" -o "$(GRADE)" = "$(GRADE_ID)" || { echo "handoff: GRADE must be $(GRADE_ID) or empty, not '$(GRADE)'"; exit 1; }
 	@$(handoff_make) handoff-release $(handoff_vars_$(RELEASE))
 
 handoff-release: check-flat
@@ -630,7 +640,8 @@ handoff-views:
 	    mkdir -p $(top_views)/$$mode; \
 	    FLOW_BUILD=$(abspath $(TOP_BUILD)/..) FLOW_LEVEL=rona_mxq FLOW_CORNERS=$$corner \
 	    FLOW_IN=$(abspath $(TOP_FINISH)/rona_mxq.odb) FLOW_OUT=$(abspath $(top_views))/$$mode \
-	    FLOW_SDC=$(abspath constraints)/rona_mxq.$$mode.sdc \
+	    FLOW_SDC=$(abspath constraints)/$$([ $$mode = func ] && echo $(notdir $(call handoff_func_sdc,rona_mxq)) \
+	                                         || echo rona_mxq.$$mode.sdc) \
 	    $(call flow_script_cmd,flow/common/block_views.tcl,$(top_views)/$$mode/views_$$corner.log) \
 	    || { echo "rona_mxq view $$mode $$corner failed, see $(top_views)/$$mode/views_$$corner.log"; exit 1; }; \
 	  done; \
@@ -652,7 +663,8 @@ handoff-files:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(handoff_top)/shift $(handoff_slice) $(handoff_budgets)
 	@echo "hand-off rona_mxq"
-	@cp $(TOP_FINISH)/rona_mxq.gds $(top_views)/rona_mxq.lef constraints/rona_mxq.func.sdc \
+	@cp $(call handoff_func_sdc,rona_mxq) $(handoff_top)/rona_mxq.func.sdc
+	@cp $(TOP_FINISH)/rona_mxq.gds $(top_views)/rona_mxq.lef \
 	  constraints/rona_mxq.shift.sdc $(handoff_top)/
 	@cp $(TOP_CHAINS) $(handoff_top)/rona_mxq_scan_chains.rpt
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -666,8 +678,9 @@ handoff-files:
 	  --lef $(handoff_top)/rona_mxq.lef --block mxq_slice 8 $(SLICE_FINISH)/mxq_slice.gds --empty fakeregfile_128x64
 	@echo "hand-off mxq_slice"
 	@cp $(SLICE_FINISH)/mxq_slice.gds $(SLICE_FINISH)/mxq_slice.v $(SLICE_BUILD)/views/mxq_slice.lef \
-	  $(SLICE_BUILD)/views/mxq_slice_scan_chains.rpt constraints/mxq_slice.func.sdc \
+	  $(SLICE_BUILD)/views/mxq_slice_scan_chains.rpt $(wildcard $(SLICE_BUILD)/views/mxq_slice_clock_*.rpt) \
 	  constraints/mxq_slice.shift.sdc $(handoff_slice)/
+	@cp $(call handoff_func_sdc,mxq_slice) $(handoff_slice)/mxq_slice.func.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SLICE_BUILD)/views/mxq_slice_$$corner.lib $(handoff_slice)/ && \
 	  cp $(SLICE_FINISH)/mxq_slice.spef $(handoff_slice)/mxq_slice_$$corner.spef || exit 1; \

@@ -17,6 +17,7 @@ from layout_figures import Def, ReadError, footprint, lef_sizes, read_text
 
 ROWS = 4
 SLICES = 8
+# The period of the 941 ps grade; --period-ps names another grade's
 PERIOD_PS = 941.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
@@ -552,6 +553,7 @@ def replace(doc, blocks):
 
 
 def main():
+    global PERIOD_PS
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--slice-def", required=True)
@@ -560,7 +562,9 @@ def main():
     parser.add_argument("--doc", required=True)
     parser.add_argument("--report", action="append", default=[])
     parser.add_argument("--commit", default="")
+    parser.add_argument("--period-ps", type=float, default=PERIOD_PS)
     arguments = parser.parse_args()
+    PERIOD_PS = arguments.period_ps
     try:
         blocks, count = generate(arguments)
         replace(arguments.doc, blocks)
