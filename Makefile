@@ -491,7 +491,7 @@ grade_check_vars = FLOW_GRADE=$(GRADE_ID) SOURCE_DIR=$(GRADE_SRC) BENCH_DESIGN=d
                    TOP_REPORT=$(SIGNOFF_DIR)/rona_mxq_$(GRADE_ID)/report.json \
                    LATENCY_NETLIST_DIR=$(GRADE_BUILD)/latency_netlist HANDOFF_DIR=$(GRADE_BUILD)/handoff
 
-.PHONY: check-all-g1200 check-flat-g1200 check-monitors-g1200
+.PHONY: check-all-g1200 check-flat-g1200 check-monitors-g1200 bus-plan-g1200 grade-tables
 
 check-all-g1200: g1200-src
 	@$(MAKE) --no-print-directory check-all $(grade_check_vars)
@@ -501,6 +501,37 @@ check-flat-g1200:
 
 check-monitors-g1200: g1200-src
 	@$(MAKE) --no-print-directory check-monitors $(grade_check_vars)
+
+# ----------------------------------------------------------------------------
+# Tables of the grade's document
+# ----------------------------------------------------------------------------
+
+# The bus plan of the grade's top and its flat timing, and the tables of
+# doc/grade_1200.rst from the sign-off reports of 1.1 and 2.0, the clock
+# reports and the path families. GRADE_DOC_RUN names the run and commit of
+# the build, and GRADE_DOC_COMMIT its commit for the bus plan.
+GRADE_DOC        := doc/grade_$(GRADE_ID).rst
+GRADE_DOC_RUN    ?=
+GRADE_DOC_COMMIT ?=
+
+bus-plan-g1200:
+	@test -n "$(GRADE_DOC_COMMIT)" || { echo "bus-plan-g1200: GRADE_DOC_COMMIT must name the build's commit"; exit 1; }
+	@$(PYTHON) scripts/bus_plan.py --def $(grade_top)/finish/rona_mxq.def --slice-def $(grade_slice)/finish/mxq_slice.def \
+	  $(foreach lef,$(CHECK_LEFS) $(grade_slice)/views/mxq_slice.lef,--lef $(lef)) \
+	  --flat $(GRADE_BUILD)/checks/flat --report $(grade_top)/finish/finish_timing.rpt \
+	  --commit "$(GRADE_DOC_COMMIT)" --period-ps 833 --doc $(GRADE_DOC)
+
+grade-tables:
+	@test -n "$(GRADE_DOC_RUN)" || { echo "grade-tables: GRADE_DOC_RUN must name the run"; exit 1; }
+	@$(PYTHON) scripts/grade_tables.py --doc $(GRADE_DOC) --run "$(GRADE_DOC_RUN)" \
+	  --report "mxq_slice, 1.1=$(SIGNOFF_DIR)/mxq_slice_eco1/report.json" \
+	  --report "mxq_slice, 2.0=$(SIGNOFF_DIR)/mxq_slice_$(GRADE_ID)/report.json" \
+	  --report "rona_mxq, 1.1=$(SIGNOFF_DIR)/rona_mxq_eco1/report.json" \
+	  --report "rona_mxq, 2.0=$(SIGNOFF_DIR)/rona_mxq_$(GRADE_ID)/report.json" \
+	  --slice-clock $(grade_slice)/views --top-clock $(grade_top)/finish --flat $(GRADE_BUILD)/checks/flat \
+	  --families "1.1 finished, 941 ps=$(eco_slice)/finish/families_slow.rpt" \
+	  --families "2.0 placed, 833 ps=$(grade_slice)/place/families_slow.rpt" \
+	  --families "2.0 finished, 833 ps=$(grade_slice)/finish/families_slow.rpt"
 
 # ----------------------------------------------------------------------------
 # Checksums of 1.0 and 1.1
@@ -554,21 +585,52 @@ signoff-g1200-top: g1200-top
 	signoff run signoff/rona_mxq_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The three releases from their sources to GDS, the six sign-off runs and
-# the project's own checks of each release. Release 1.0 comes first, since
-# the ECO starts from its routed layouts and the grade takes its pins, and
-# the checksums of 1.0 and 1.1 are listed last. A failure of one does not
-# stop the others, and the target fails if any failed.
+# the project's own checks of each release, in four phases:
+#
+#   1. the layouts: 1.0 first, since the ECO of 1.1 starts from its routed
+#      layouts and the grade takes its pins, then 1.1 and the grade;
+#   2. the three slices' sign-off runs side by side, SIGNOFF_SLICE_JOBS jobs
+#      each (they plant no fault, and each writes its own folder);
+#   3. the three tops' sign-off runs one after another, since each reads
+#      its slice's report and plants faults in the sources of 1.0;
+#   4. the own checks of the three releases side by side, each in its own
+#      check folder, and the checksums of 1.0's and 1.1's results.
+#
+# The output of the runs side by side goes to logs in $(SIGNOFF_LOGS) and is
+# printed once they end. A failure of one run does not stop the others, and
+# the target fails if any failed.
+SIGNOFF_SLICE_JOBS ?= 5
+SIGNOFF_LOGS       := $(BUILD)/signoff_logs
+
+# $(1) log name, $(2) command
+side_by_side = ( $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).rc ) &
+
+# $(1) log names
+print_side_by_side = for name in $(1); do \
+	  echo "==== $$name"; cat $(SIGNOFF_LOGS)/$$name.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$name.rc 2>/dev/null)" = 0 ] || { echo "==== $$name failed"; status=1; }; \
+	done
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory check-all || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1-top || status=1; \
-	$(MAKE) --no-print-directory check-all-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-g1200-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-g1200-top || status=1; \
-	$(MAKE) --no-print-directory check-all-g1200 || status=1; \
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory finish-slice finish-top || status=1; \
+	$(MAKE) --no-print-directory eco1-layout || status=1; \
+	$(MAKE) --no-print-directory g1200-layout || status=1; \
+	$(MAKE) --no-print-directory $(BUILD)/venv/bin/pytest || status=1; \
+	$(call side_by_side,mxq_slice,signoff run signoff/mxq_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS)) \
+	$(call side_by_side,mxq_slice_eco1,signoff run signoff/mxq_slice_eco1.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS)) \
+	$(call side_by_side,mxq_slice_1200,signoff run signoff/mxq_slice_1200.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS)) \
+	wait; \
+	$(call print_side_by_side,mxq_slice mxq_slice_eco1 mxq_slice_1200); \
+	signoff run signoff/rona_mxq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rona_mxq_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rona_mxq_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(call side_by_side,check-all,$(MAKE) --no-print-directory check-all) \
+	$(call side_by_side,check-all-eco1,$(MAKE) --no-print-directory check-all-eco1) \
+	$(call side_by_side,check-all-g1200,$(MAKE) --no-print-directory check-all-g1200) \
+	wait; \
+	$(call print_side_by_side,check-all check-all-eco1 check-all-g1200); \
 	$(MAKE) --no-print-directory checksums || status=1; \
 	exit $$status
 

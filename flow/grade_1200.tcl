@@ -91,3 +91,13 @@ if {$design_name eq "rona_mxq"} {
 if {$design_name eq "rona_mxq"} {
   set layer_adjustments {M2 0.20 M3 0.15 M4 0.20 M5 0.10 M6 0.20 M7 0.10}
 }
+
+# The first sign-off of the grade's top read 354 ps of slew, against 320,
+# at the far end of the scan enable's net from the west pin, where the flow
+# read 203 ps with the same parasitics (7.5 kOhm, 61 fF): scan_en is held at
+# 0 in functional mode, so the flow's timer gave its drivers no slew at all
+# and read only the wires' share. The design repair and the ECO stage's
+# limit checks of the grade's top see scan_en as free.
+if {$design_name eq "rona_mxq"} {
+  set limit_free_ports {scan_en}
+}

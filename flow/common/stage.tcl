@@ -193,8 +193,8 @@ proc flow_write_gds {block_gds} {
 # Pins of an earlier layout
 # ----------------------------------------------------------------------------
 
-# Signal pins {name layer x y width height placed} of a DEF's PINS section,
-# centres and sizes in um
+# Signal pins {name layer x0 y0 x1 y1 placed} of a DEF's PINS section, the
+# pin's box in the DEF's units, and the DEF's units per um
 proc flow_def_pins {def} {
   set stream [open $def]
   set text [read $stream]
@@ -212,41 +212,54 @@ proc flow_def_pins {def} {
     }
     if {![regexp {^(\S+) } $entry -> name]
         || ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
-        || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*;} $entry -> status x y]} {
+        || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*;} $entry -> status x y]
+        || [regexp -all {\+ LAYER} $entry] != 1} {
       error "pin entry not read in $def: [string range $entry 0 60]"
     }
     set name [string map {"\\\[" "\[" "\\\]" "\]"} $name]
-    lappend pins [list $name $layer \
-                    [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}] \
-                    [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}] \
+    lappend pins [list $name $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] \
                     [expr {$status eq "PLACED"}]]
   }
-  return $pins
+  return [list $units $pins]
 }
 
-# Every signal pin of the design goes where the DEF has it, so that a grade
-# keeps the pins of an earlier layout. A port that the DEF lacks, or a pin of
-# the DEF that the design lacks, stops the stage.
+# Every signal pin of the design gets the box that the DEF gives it, so that
+# a grade keeps the pins of an earlier layout exactly. A port that the DEF
+# lacks, or a pin of the DEF that the design lacks, stops the stage.
 proc flow_copy_pins {def} {
   set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign [flow_def_pins $def] units pins
+  if {$dbu % $units != 0} {
+    error "database units ($dbu per um) are no multiple of the DEF's ($units per um) in $def"
+  }
+  set scale [expr {$dbu / $units}]
   set wanted {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
-      dict set wanted [$bterm getName] 1
+      dict set wanted [$bterm getName] $bterm
     }
   }
   set copied 0
-  foreach pin [flow_def_pins $def] {
-    lassign $pin name layer x y width height placed
+  foreach pin $pins {
+    lassign $pin name layer_name x0 y0 x1 y1 placed
     if {![dict exists $wanted $name]} {
       error "pin $name of $def is not a port of the design"
     }
+    set bterm [dict get $wanted $name]
     dict unset wanted $name
-    set options [list -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]]
-    if {$placed} {
-      lappend options -placed_status
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || $layer eq ""} {
+      error "layer $layer_name of pin $name is not in the technology"
     }
-    place_pin {*}$options
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x0 * $scale}] [expr {$y0 * $scale}] \
+      [expr {$x1 * $scale}] [expr {$y1 * $scale}]
+    $bpin setPlacementStatus [expr {$placed ? "PLACED" : "FIRM"}]
     incr copied
   }
   if {[dict size $wanted]} {

@@ -57,7 +57,7 @@ repair_timing -setup
 
 # The repeaters that setup repair puts on the long spine buses are spaced
 # for the estimate, which the extracted slews exceeded by up to 8 %.
-repair_design -slew_margin $slew_margin
+flow_with_free_ports {repair_design -slew_margin $slew_margin {*}$repair_design_options}
 
 # Every input port misses hold by the tree's early and late spread, about
 # 50 ps at the fast corner.

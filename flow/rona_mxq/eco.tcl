@@ -28,7 +28,9 @@ proc eco_pattern {name} {
 proc eco_limit_rows {check margin args} {
   global report_dir eco_corner
   set file [file join $report_dir eco_limits.tmp]
-  report_check_types -$check -max_count 1000000 -corner $eco_corner -digits 4 {*}$args > $file
+  flow_with_free_ports {
+    report_check_types -$check -max_count 1000000 -corner $eco_corner -digits 4 {*}$args > $file
+  }
   set stream [open $file]
   set lines [split [read $stream] "\n"]
   close $stream
@@ -280,10 +282,10 @@ proc eco_repair_hold {path} {
 # ============================================================================
 
 # Sign-off read slews up to 9 % above this extraction on the routed top
-# (0.322 ns for 0.294 at one buffer input), so every pin within 10 % of its
-# limit is taken as over it.
+# (0.322 ns for 0.294 at one buffer input), so every pin within
+# eco_limit_margin (setup.tcl, 10 %) of its limit is taken as over it.
 set eco_corner   slow
-set limit_margin 0.10
+set limit_margin $eco_limit_margin
 set limit_buffer BUFx4_ASAP7_75t_R
 set hold_buffer  HB1xp67_ASAP7_75t_R
 set eco_rounds   4

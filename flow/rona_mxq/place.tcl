@@ -45,7 +45,7 @@ source [file join $flow_root flow scan port_registers.tcl]
 # Every port that switches gets a buffer of its own.
 buffer_ports
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+flow_with_free_ports {repair_design -slew_margin $slew_margin {*}$repair_design_options}
 join_fences
 detailed_placement
 check_placement -verbose

@@ -86,6 +86,30 @@ set place_density_margin 0.10
 # Extracted slews on the longest nets came out up to 16 % over the estimates.
 set slew_margin 20
 
+# Further options of the design repair, such as -max_wire_length
+set repair_design_options {}
+
+# Ports held at 0 by case analysis in functional mode whose nets the design
+# repair and the ECO stage's limit checks see as free, since a net that the
+# timer takes as constant carries no slew and its limits go unseen.
+set limit_free_ports {}
+
+proc flow_with_free_ports {script} {
+  global limit_free_ports
+  if {[llength $limit_free_ports]} {
+    unset_case_analysis [get_ports $limit_free_ports]
+  }
+  set status [catch {uplevel 1 $script} result options]
+  if {[llength $limit_free_ports]} {
+    set_case_analysis 0 [get_ports $limit_free_ports]
+  }
+  return -options $options $result
+}
+
+# The ECO stage on the routed top takes every pin within this share of its
+# slew or load limit as over it.
+set eco_limit_margin 0.10
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
