@@ -101,3 +101,69 @@ if {$design_name eq "rona_mxq"} {
 if {$design_name eq "rona_mxq"} {
   set limit_free_ports {scan_en}
 }
+
+# ----------------------------------------------------------------------------
+# Stations' clocks
+# ----------------------------------------------------------------------------
+
+# The top's tree put the stations 10 to 33 ps ahead of the port registers of
+# their slices at the slow corner, 0 to 21 ps at typical and fast, in the
+# flat timing of two trees in a row, once over the specification's 30 ps,
+# although its own balance puts the slices' clock pins on their port
+# registers' insertion. The tree keeps some 55 ps back for what legalizing
+# and routing may add, so it balances no finer than that. One buffer ahead
+# of every leaf driver of the stations' registers, some 20 ps at slow and
+# 11 at fast, moves the stations into the middle of that band (on a leaf
+# that also clocks other registers, the buffer drives the stations' pins
+# alone); the hops
+# toward the stations gain the same time and those away from them lose it
+# (up station 0 to the output registers had 142 ps of flat slack).
+if {$design_name eq "rona_mxq"} {
+  set station_clock_delay_cell BUFx4_ASAP7_75t_R
+
+  proc flow_after_tree {} {
+    global station_clock_delay_cell
+    set pattern {^u_(dn|up)_station[0-9]+[./]}
+    set leaves {}
+    foreach pin [all_registers -clock_pins] {
+      if {![regexp $pattern [get_full_name $pin]]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      dict set leaves [get_full_name $net] $net
+    }
+    set delayed {}
+    set mixed 0
+    foreach name [lsort [dict keys $leaves]] {
+      set net [dict get $leaves $name]
+      set station_loads {}
+      set other_loads 0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[regexp $pattern [get_full_name $load]]} {
+          lappend station_loads $load
+        } else {
+          incr other_loads
+        }
+      }
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {$other_loads == 0 && [llength $driver] == 1} {
+        set inst [get_cells -of_objects $driver]
+        set loads [get_pins -of_objects $inst -filter "direction == input"]
+      } else {
+        # A leaf that also clocks other registers: the buffer drives the
+        # stations' registers alone.
+        set loads $station_loads
+        incr mixed
+      }
+      lappend delayed [insert_buffer -buffer_cell $station_clock_delay_cell -load_pins $loads \
+                         -buffer_name station_clock_delay -net_name station_clock_delay]
+    }
+    if {[llength $delayed] == 0} {
+      error "no leaf of the stations' registers found to delay"
+    }
+    set_dont_touch $delayed
+    puts "stations' clocks: [llength $delayed] leaves delayed by one $station_clock_delay_cell,\
+          $mixed of them shared with other registers, whose station loads alone took the buffer"
+  }
+}
+

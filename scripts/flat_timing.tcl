@@ -397,12 +397,15 @@ proc output_required {pin} {
   return [list $late $early]
 }
 
-# The slice's functional budgets are the same in ps at 941 and 833 ps (the
-# grades' slice SDCs derive them).
+# The budgets of the slice's constraints, by which sign-off judges it. The
+# functional ones are the same in ps at 941 and 833 ps (the grades' slice
+# SDCs derive them). In shift mode the outputs' minimum is -40 ps, as in
+# constraints/mxq_slice.shift.sdc; up to release 2.0 this check held them to
+# 0 ps, stricter than the slice was signed off for.
 if {$mode eq "func"} {
   array set budget {input_max 400 input_min 0 output_max 350 output_min -40}
 } else {
-  array set budget {input_max 4000 input_min 0 output_max 4000 output_min 0}
+  array set budget {input_max 4000 input_min 0 output_max 4000 output_min -40}
 }
 set input_groups  {in_valid in_type in_data rd_adv rst_n scan_in}
 set output_groups {rd_free row_valid row_field row_scale col_valid col_field col_scale scan_out}

@@ -3,11 +3,14 @@
 
 The top's clock tree builder and clock reports take a block's insertion delay
 from the min_clock_tree_path and max_clock_tree_path tables of its clock pin,
-which span the block's whole tree. This copy shifts the min table by the
-difference between the port registers' earliest arrival and the tree's, and
-the max table by that of the latest arrivals, both read from the block's
-clock report at the view's corner, so that the top balances the clock pin on
-the registers that talk to it. Every other line of the view is kept.
+which span the block's whole tree: the builder balances on the shortest path
+and the reports on the middle of both. This copy shifts the min table by the
+difference between the port registers' mean insertion and the tree's
+earliest arrival, and the max table by the difference to the tree's latest
+arrival, both read from the block's clock report at the view's corner, so
+that both tables give the port registers' mean at the report's slew and the
+top balances the clock pin on the registers that talk to it. Every other
+line of the view is kept.
 
 Seen to fail on a bad input: a report without its "port registers" row stops
 with "balance view: no port registers row in REPORT" and exit 1.
@@ -28,7 +31,7 @@ def report_rows(path):
         for line in stream:
             match = re.match(r"^(port registers|whole tree)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$", line)
             if match:
-                rows[match.group(1)] = (float(match.group(3)), float(match.group(4)))
+                rows[match.group(1)] = (float(match.group(3)), float(match.group(4)), float(match.group(5)))
     for name in ("port registers", "whole tree"):
         if name not in rows:
             fail(f"no {name} row in {path}")
@@ -50,8 +53,8 @@ def main():
     arguments = parser.parse_args()
 
     rows = report_rows(arguments.report)
-    delta = {"min": rows["port registers"][0] - rows["whole tree"][0],
-             "max": rows["port registers"][1] - rows["whole tree"][1]}
+    delta = {"min": rows["port registers"][2] - rows["whole tree"][0],
+             "max": rows["port registers"][2] - rows["whole tree"][1]}
 
     with open(arguments.view) as stream:
         text = stream.read()
@@ -67,7 +70,7 @@ def main():
     with open(arguments.out, "w") as stream:
         stream.write(text)
     print(f"balance view: {arguments.out}, clock tree paths shifted by {delta['min']:+.1f} ps (min) "
-          f"and {delta['max']:+.1f} ps (max) to the port registers")
+          f"and {delta['max']:+.1f} ps (max) to the port registers' mean")
     return 0
 
 

@@ -49,8 +49,9 @@ if {$corner eq "slow"} {
 # design review's release 2.0 part) sets slice_clock_report. The report
 # gives, at this corner, the clock insertion delay from the clock pin to the
 # registers behind the data ports, and to every clock sink of the tree, and
-# a copy of the view in views/balance/ takes the port registers' range as its
-# clock tree paths, for the top's tree and clock reports.
+# a copy of the view in views/balance/ takes the port registers' mean
+# insertion as both its shortest and longest clock tree path, for the top's
+# tree and clock reports.
 if {[info exists slice_clock_report] && $slice_clock_report} {
   set data_inputs  [get_ports {rst_n in_valid in_type in_data rd_adv}]
   set data_outputs [get_ports {rd_free row_valid row_field row_scale col_valid col_field col_scale}]
@@ -64,8 +65,10 @@ if {[info exists slice_clock_report] && $slice_clock_report} {
   }
   set port_min 1e30
   set port_max -1e30
+  set port_sum 0.0
   set tree_min 1e30
   set tree_max -1e30
+  set tree_sum 0.0
   set port_count 0
   set sink_count 0
   foreach pin [all_registers -clock_pins] {
@@ -73,28 +76,31 @@ if {[info exists slice_clock_report] && $slice_clock_report} {
     set late  [get_property $pin arrival_max_rise]
     set tree_min [expr {min($tree_min, $early)}]
     set tree_max [expr {max($tree_max, $late)}]
+    set tree_sum [expr {$tree_sum + ($early + $late) / 2.0}]
     incr sink_count
     if {[dict exists $port_names [get_full_name [get_property $pin instance]]]} {
       set port_min [expr {min($port_min, $early)}]
       set port_max [expr {max($port_max, $late)}]
+      set port_sum [expr {$port_sum + ($early + $late) / 2.0}]
       incr port_count
     }
   }
   if {$port_count == 0} {
     error "no port registers found for the clock report"
   }
+  set port_mean [expr {$port_sum / $port_count}]
+  set tree_mean [expr {$tree_sum / $sink_count}]
   set report [file join $view_dir ${design_name}_clock_$corner.rpt]
   set stream [open $report w]
   puts $stream "Clock insertion of $design_name at corner $corner, ps, from the clock pin (finish stage, extracted)"
+  puts $stream "min: earliest early arrival, max: latest late arrival, mean: mean of the midpoints of early and late"
   puts $stream ""
-  puts $stream [format "%-20s %6s %8s %8s %8s" sinks count min max middle]
-  puts $stream [format "%-20s %6d %8.1f %8.1f %8.1f" "port registers" $port_count $port_min $port_max \
-                  [expr {($port_min + $port_max) / 2.0}]]
-  puts $stream [format "%-20s %6d %8.1f %8.1f %8.1f" "whole tree" $sink_count $tree_min $tree_max \
-                  [expr {($tree_min + $tree_max) / 2.0}]]
+  puts $stream [format "%-20s %6s %8s %8s %8s" sinks count min max mean]
+  puts $stream [format "%-20s %6d %8.1f %8.1f %8.1f" "port registers" $port_count $port_min $port_max $port_mean]
+  puts $stream [format "%-20s %6d %8.1f %8.1f %8.1f" "whole tree" $sink_count $tree_min $tree_max $tree_mean]
   close $stream
-  puts [format "clock %s: port registers %.1f to %.1f ps (%d), whole tree %.1f to %.1f ps (%d)" \
-          $corner $port_min $port_max $port_count $tree_min $tree_max $sink_count]
+  puts [format "clock %s: port registers %.1f to %.1f ps, mean %.1f (%d); whole tree %.1f to %.1f ps, mean %.1f (%d)" \
+          $corner $port_min $port_max $port_mean $port_count $tree_min $tree_max $tree_mean $sink_count]
 
   file mkdir [file join $view_dir balance]
   exec [flow_env PYTHON_EXE python3] [file join $flow_root flow common balance_view.py] \
