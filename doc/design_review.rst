@@ -11,7 +11,11 @@ review of the plan, and rows R2-1 to R2-3 from the review of the changes that
 answered it. Rows R3-1 to R3-4 give the changes to the specification after
 the sign-off of run r10, each with the case that called for it. Rows E-1 to
 E-4 come from the review of the plan of release 1.1, the round-up scale rule
-made as a functional ECO on the routed layouts of release 1.0. Each row gives the failing case, its severity, the fix or the
+made as a functional ECO on the routed layouts of release 1.0. Rows G-1 and
+G-2 come from the review of the plan of release 2.0, the 1,200 MHz grade;
+its three smaller corrections (the starting utilization, the second path
+family, the hold cells) are in the Rona-MXQ 1,200 MHz grade, sections 2, 7
+and 7.2. Each row gives the failing case, its severity, the fix or the
 reason for none, the test or run that covers it, and its state. Sections named
 in the table are those of the Rona-MXQ specification and the Rona-MXQ
 interface document.
@@ -266,3 +270,45 @@ interface document.
        wiring adds capacitance to the slice's clock trunks; the clock check
        gives 29.1 of 30 ps and flat timing +23 ps setup and +8 ps hold, so no
        top fix is needed (r13)
+   * - G-1
+     - The top's tree and its clock report take a slice's insertion delay as
+       the middle of its view's shortest and longest clock path, which spans
+       the slice's whole tree. Useful skew on a lane's capture registers
+       would move that middle by some 15 ps, and the top would clock every
+       slice pin early against its station, while the port registers, which
+       carry no skew, move by all of it; 1.1 already stands at 29.1 of 30 ps.
+     - high
+     - At the 1,200 MHz grade the top balances each slice's clock pin on the
+       insertion delay of the slice's port registers at each corner, read
+       from the slice's own clock report, through copies of the views whose
+       clock tree paths are the port registers' range; the station check is
+       run again after any skew inside the slice (none was added).
+     - clock check between levels and flat timing of the grade; the table of
+       port-register insertion by corner (Rona-MXQ 1,200 MHz grade, section
+       6)
+     - closed: the copies are in, and no skew was added inside the slice;
+       the tree alone still put the stations up to 33 ps ahead of their
+       slices (r14h), so one buffer ahead of each station leaf follows the
+       tree, and flat timing gives at most 25.6 ps at every corner (r14i,
+       r15)
+   * - G-2
+     - Scaled from 941 ps, the long hops keep about 69 ps (up station 0 to the
+       output registers) and 89 ps (input registers to down station 3) at
+       833 ps, against the 83 ps of the specification's long-hop rule, and
+       the plan's answer changed the top's RTL in ``rtl/``, which builds 1.0
+       and 1.1, and left the reset controller's copy of the one-station
+       reset path.
+     - high
+     - The rule is decided on the first routed trial of the top at 833 ps. A
+       second station, if needed, is a patch of the grade's own on every hop
+       of the kind, with the reset path's copy, and the latency, credit loop,
+       rate and reset length derived again.
+     - flat hop slack of the first routed trial (run r14) and of the release
+       run; with a second station, the latency bench and the bench's reset
+       cases on the grade's sources
+     - closed: the first routed trial gave 128.9 ps (input registers to
+       down station 3) and 120.9 ps (up station 0 to the output registers)
+       at slow, over the 83.3 ps of the rule, so no second station and no
+       patch of the grade (r14d); the release run's hops are in the grade's
+       bus plan (r15)
+
