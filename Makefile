@@ -538,14 +538,15 @@ grade-tables:
 # ----------------------------------------------------------------------------
 
 # The results of every stage of 1.0 and 1.1, listed with their checksums,
-# and compared with an earlier list (CHECKSUMS_COMPARE) if one is named, so
-# that a release run shows that the grade left both releases byte for byte
-# as they were. GDS files carry their write time and are not compared.
+# and compared with an earlier list (CHECKSUMS_COMPARE), by default the one
+# in runs/ that this target wrote before the grade's release run, so that a
+# release run shows that the grade left both releases byte for byte as they
+# were. GDS files carry their write time and are not compared.
 CHECKSUM_FOLDERS := $(foreach stage,synth floorplan place cts route finish views,mxq_slice/$(stage)) \
                     $(foreach stage,synth floorplan place cts route eco finish,rona_mxq/$(stage)) \
                     eco1/mxq_slice/synth eco1/mxq_slice/eco eco1/mxq_slice/finish eco1/mxq_slice/views \
                     eco1/rona_mxq/finish
-CHECKSUMS_COMPARE ?=
+CHECKSUMS_COMPARE ?= runs/checksums_1_0_1_1.csv
 
 .PHONY: checksums
 checksums:
