@@ -590,21 +590,22 @@ signoff-g1200-top: g1200-top
 #
 #   1. the layouts: 1.0 first, since the ECO of 1.1 starts from its routed
 #      layouts and the grade takes its pins, then 1.1 and the grade;
-#   2. the three slices' sign-off runs side by side, SIGNOFF_SLICE_JOBS jobs
-#      each (they plant no fault, and each writes its own folder);
-#   3. the three tops' sign-off runs one after another, since each reads
-#      its slice's report and plants faults in the sources of 1.0;
+#   2. the three slices' sign-off runs side by side, SIGNOFF_SIDE_JOBS jobs
+#      each (each writes its own folder);
+#   3. the three tops' sign-off runs one after another, each after its
+#      slice's report; side by side, with other runs, one was stopped for
+#      want of memory in a trial;
 #   4. the own checks of the three releases side by side, each in its own
 #      check folder, and the checksums of 1.0's and 1.1's results.
 #
 # The output of the runs side by side goes to logs in $(SIGNOFF_LOGS) and is
 # printed once they end. A failure of one run does not stop the others, and
 # the target fails if any failed.
-SIGNOFF_SLICE_JOBS ?= 5
-SIGNOFF_LOGS       := $(BUILD)/signoff_logs
+SIGNOFF_SIDE_JOBS ?= 5
+SIGNOFF_LOGS      := $(BUILD)/signoff_logs
 
 # $(1) log name, $(2) command
-side_by_side = ( $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).rc ) &
+side_by_side = ( ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).rc ) &
 
 # $(1) log names
 print_side_by_side = for name in $(1); do \
@@ -619,9 +620,9 @@ signoff:
 	$(MAKE) --no-print-directory eco1-layout || status=1; \
 	$(MAKE) --no-print-directory g1200-layout || status=1; \
 	$(MAKE) --no-print-directory $(BUILD)/venv/bin/pytest || status=1; \
-	$(call side_by_side,mxq_slice,signoff run signoff/mxq_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS)) \
-	$(call side_by_side,mxq_slice_eco1,signoff run signoff/mxq_slice_eco1.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS)) \
-	$(call side_by_side,mxq_slice_1200,signoff run signoff/mxq_slice_1200.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS)) \
+	$(call side_by_side,mxq_slice,signoff run signoff/mxq_slice.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
+	$(call side_by_side,mxq_slice_eco1,signoff run signoff/mxq_slice_eco1.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
+	$(call side_by_side,mxq_slice_1200,signoff run signoff/mxq_slice_1200.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
 	wait; \
 	$(call print_side_by_side,mxq_slice mxq_slice_eco1 mxq_slice_1200); \
 	signoff run signoff/rona_mxq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \

@@ -112,7 +112,11 @@ and the hop from up station 0 to the output registers 120.9 ps at the slow
 corner, against 83.3 ps, 10% of the period; after the change of 4.3 the hops
 gave 122.0 and 142.3 ps (r14e). The repair of 1.0's flow took the hops on M3,
 M5 and M7 and sized their repeaters further than at 941 ps, and no station's
-clock was moved. No second station is needed.
+clock was moved. No second station is needed. At placement, with ideal
+clocks, slew repair alone and the platform's mixed wire resistance, the
+same hops read -58.7 ps (input registers to down station 3) and +87.8 ps
+(up station 0 to the output registers) in r14d, and +59.4 and +105.0 ps in
+the final trial; as at 941 ps, placement does not decide the rule.
 
 4.3 Flat timing
 ---------------

@@ -13,6 +13,20 @@ mxq_slice,setup_slack_ns,0.032751
 mxq_slice,synth_cells,20670
 mxq_slice,timed_endpoints,21288
 mxq_slice,wire_length_um,138086
+mxq_slice_1200,bench_cycles,2097
+mxq_slice_1200,bench_input_rate_pct,96.17
+mxq_slice_1200,cell_area_um2,3914.16
+mxq_slice_1200,core_area_um2,8196.53
+mxq_slice_1200,die_area_um2,8595.9
+mxq_slice_1200,excepted_endpoints,0
+mxq_slice_1200,exceptions,3
+mxq_slice_1200,hold_slack_ns,0.010798
+mxq_slice_1200,period_ns,0.833
+mxq_slice_1200,power_mw,41.4687
+mxq_slice_1200,setup_slack_ns,0.031763
+mxq_slice_1200,synth_cells,22095
+mxq_slice_1200,timed_endpoints,22116
+mxq_slice_1200,wire_length_um,147284
 mxq_slice_eco1,bench_cycles,2097
 mxq_slice_eco1,bench_input_rate_pct,96.17
 mxq_slice_eco1,cell_area_um2,3963.18
@@ -43,6 +57,20 @@ rona_mxq,setup_slack_ns,0.152669
 rona_mxq,synth_cells,9023
 rona_mxq,timed_endpoints,22512
 rona_mxq,wire_length_um,642976
+rona_mxq_1200,bench_cycles,2097
+rona_mxq_1200,bench_input_rate_pct,96.17
+rona_mxq_1200,cell_area_um2,3260.09
+rona_mxq_1200,core_area_um2,99132.6
+rona_mxq_1200,die_area_um2,100576
+rona_mxq_1200,excepted_endpoints,0
+rona_mxq_1200,exceptions,2
+rona_mxq_1200,hold_slack_ns,0.010086
+rona_mxq_1200,period_ns,0.833
+rona_mxq_1200,power_mw,360.85
+rona_mxq_1200,setup_slack_ns,0.051753
+rona_mxq_1200,synth_cells,9024
+rona_mxq_1200,timed_endpoints,22512
+rona_mxq_1200,wire_length_um,637065
 rona_mxq_eco1,bench_cycles,2097
 rona_mxq_eco1,bench_input_rate_pct,96.17
 rona_mxq_eco1,cell_area_um2,3225.62
