@@ -52,6 +52,15 @@ r12h  ``46bb5e2``  mxq_slice  ECO, sign-off PASS              +32.8   0       +7
 r12h  ``46bb5e2``  rona_mxq   1.0's top with the ECO's slice  +152.7  0       +3.3   0         0    100,576
 r13   ``9f00949``  mxq_slice  release 1.1, sign-off PASS      +32.8   0       +7.9   n/a       0    8,596
 r13   ``9f00949``  rona_mxq   release 1.1, sign-off PASS      +152.7  0       +3.3   0         0    100,576
+r14b  ``a9eedbe``  mxq_slice  2.0, outline from synthesis     +16.4   0       +9.5   n/a       0    8,975
+r14c  ``a9eedbe``  mxq_slice  2.0, sign-off but record        +31.8   0       +11.1  n/a       0    8,596
+r14d  ``a9eedbe``  rona_mxq   2.0, global route, failed       n/a     n/a     n/a    2         n/a  100,576
+r14d  ``a9eedbe``  rona_mxq   2.0, first routed trial, flat   -45.8   -0.1    +9.4   0         0    100,576
+r14e  ``a9eedbe``  rona_mxq   2.0, flat timing passes         +27.1   0       +9.4   0         0    100,576
+r14f  ``a9eedbe``  rona_mxq   2.0, sign-off, 3 checks fail    +46.1   0       +8.5   0         0    100,576
+r14i  ``f66e44c``  rona_mxq   2.0, stations later, flat       +27.1   0       +10.8  0         0    100,576
+r14k  ``97c6fc3``  mxq_slice  2.0, sign-off PASS (record)     +31.8   0       +10.8  n/a       0    8,596
+r14k  ``97c6fc3``  rona_mxq   2.0, sign-off, routing stopped  +51.8   0       +10.1  0         0    100,576
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
@@ -93,3 +102,11 @@ The records are the files below.
 * ``r13_release_1_1.rst`` records release 1.1: the build of both releases
   from a fresh clone, SIGNOFF PASS at both levels of both under the release
   bars, the frozen figures, the own checks and the hand-off.
+* ``r13_views.rst`` is the table of the slice's port views of 1.1 against
+  1.0, which ``make check-views-eco1`` wrote in r13.
+* ``r14_grade_trials.rst`` records the trials of release 2.0, the 1,200 MHz
+  grade: synthesis at 833 ps, 1.0's outline and pins, the placed path
+  families, the long-hop rule decided on the first routed trial, the flat
+  timing and sign-off misses and their fixes, and the stations' clocks.
+* ``checksums_1_0_1_1.csv`` lists the checksums of 1.0's and 1.1's results,
+  written by ``make checksums``, against which ``make signoff`` compares.

@@ -25,6 +25,8 @@ r14g  ``a3142e9``  rona_mxq   pins as boxes, scan enable's slews          +31.7 
 r14h  ``a3142e9``  rona_mxq   flat timing of r14g                         +6.8    +10.8   CLOCK FAIL, 33.1 ps
 r14i  ``f66e44c``  rona_mxq   stations' clocks one buffer later           +27.1   +10.8   FLAT and CLOCK PASS
 r14j  ``a4f6c09``  rona_mxq   sign-off with record                        +51.8   +10.1   levels fail
+r14k  ``97c6fc3``  both       sign-off again, with record                 +51.8   +10.1   slice PASS, top
+                                                                                          routing stopped
 ====  ===========  =========  ==========================================  ======  ======  =====================
 
 Setup and hold are in ps: the synthesis estimate for r14a, the flow's own
@@ -243,7 +245,28 @@ shared view script made the finish stage write the same layout again, with
 a new write time in the GDS. Without that report the top counted its
 slices with no power (29.1 mW for the whole block, against 360 mW with
 them), so its record was not kept; the slice and the top were signed off
-again in that order, with ``--record``, for the rows of ``runs/signoff.csv``.
+again in that order, with ``--record``, for the rows of ``runs/signoff.csv``
+(r14k). The slice gave SIGNOFF PASS. The top passed every check but its
+routing check, whose router was stopped by the system for want of memory
+while a trial of ``make signoff`` with the tops side by side ran five more
+sign-off runs and the grade's hand-off beside it:
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 570 s
+         error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 145 STEP 3042 ;; see ...
+   figures: ... power_mw=360.85 period_ns=0.833 setup_slack_ns=0.051753 hold_slack_ns=0.010086
+   SIGNOFF FAIL rona_mxq_1200 (not signed off): 30 passed; failed: routing
+
+Its figures, which the routing check does not make, are the top's rows of
+``runs/signoff.csv``; the same layout had passed the routing check in r14j.
+``make signoff`` runs the tops one after another since. The grade's
+hand-off on this build (``make handoff GRADE=1200``) wrote 43 files,
+466.3 MB, and its views matched flat timing to 1.55 ps at every port bit:
+
+.. code-block:: text
+
+   PORT PASS: 252 figures, largest bit difference 1.55 ps (at most 3 ps)
 
 7 What was not checked
 ======================
