@@ -61,6 +61,8 @@ r14f  ``a9eedbe``  rona_mxq   2.0, sign-off, 3 checks fail    +46.1   0       +8
 r14i  ``f66e44c``  rona_mxq   2.0, stations later, flat       +27.1   0       +10.8  0         0    100,576
 r14k  ``97c6fc3``  mxq_slice  2.0, sign-off PASS (record)     +31.8   0       +10.8  n/a       0    8,596
 r14k  ``97c6fc3``  rona_mxq   2.0, sign-off, routing stopped  +51.8   0       +10.1  0         0    100,576
+r15   ``3eb4ee7``  mxq_slice  release 2.0, sign-off PASS      +31.8   0       +10.8  n/a       0    8,596
+r15   ``3eb4ee7``  rona_mxq   release 2.0, sign-off PASS      +51.8   0       +10.1  0         0    100,576
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
@@ -108,5 +110,9 @@ The records are the files below.
   grade: synthesis at 833 ps, 1.0's outline and pins, the placed path
   families, the long-hop rule decided on the first routed trial, the flat
   timing and sign-off misses and their fixes, and the stations' clocks.
+* ``r15_release_2_0.rst`` records release 2.0: the build of the three
+  releases from a fresh clone, the six sign-off runs under the release bars,
+  the own checks, the checksums of 1.0's and 1.1's results and the grade's
+  hand-off.
 * ``checksums_1_0_1_1.csv`` lists the checksums of 1.0's and 1.1's results,
   written by ``make checksums``, against which ``make signoff`` compares.
