@@ -56,7 +56,7 @@ figure                     mxq_slice 1.1   mxq_slice 2.0   rona_mxq 1.1    rona_
 period                     941 ps          833 ps          941 ps          833 ps
 cells (synthesis)          21,990          22,095          9,023           9,024
 setup slack                +32.8 ps        +31.8 ps        +152.7 ps       +51.8 ps
-hold slack, SS / FF        n/a / +7.9 ps   +31.2 / +10.8   n/a / +3.3 ps   +38.7 / +10.1
+hold slack, SS / FF, ps    +32.8 / +7.9    +31.2 / +10.8   +19.0 / +3.3    +38.7 / +10.1
 power at TT (workload)     37.9 mW         41.5 mW         328.9 mW        360.8 mW
 static IR drop             0.41%           0.50%           1.37%           1.50%
 router violations, DRC     0, 0            0, 0            0, 0            0, 0
@@ -128,8 +128,22 @@ which this run repeats, stand in for them.
 5 Hand-off
 ==========
 
-``make handoff GRADE=1200 HANDOFF_RUN=r15`` was started on the build of
-the sign-off run once it had ended; its result is not yet recorded here.
+``make handoff GRADE=1200 HANDOFF_RUN=r15``, run on the build of the
+sign-off run once it had ended, wrote the grade's views of both levels into
+``build/g1200/handoff`` in 18 minutes and ended with exit 0. It wrote the
+top's views by corner and mode in sessions of their own, the merged GDS
+with the eight slices checked equal to the slice's GDS, the grade's SDC
+under the levels' usual names, the slice's clock reports, the budgets and
+the bus plan, and read the block's views back against flat timing:
+
+.. code-block:: text
+
+   LEF DONE rona_mxq: VDD M8 55, VDD M9 28, VSS M8 56, VSS M9 28 straps; obstruction dropped on M8 M9
+   GDS PASS rona_mxq: 8 mxq_slice equal to mxq_slice.gds, 32 fakeregfile_128x64 empty, as allowed
+   GDS PASS mxq_slice: 4 fakeregfile_128x64 empty, as allowed
+   BUS PLAN DONE: 64 segments in 7 tables in build/g1200/handoff/budgets
+   PORT PASS: 252 figures, largest bit difference 1.55 ps (at most 3 ps)
+   MANIFEST DONE: 43 files, 466.3 MB, commit 3eb4ee7, run r15
 
 6 What was not checked
 ======================
