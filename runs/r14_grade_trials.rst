@@ -43,12 +43,8 @@ synthesis's own estimate met 833 ps by 4 ps. The lanes' shift calculation
 stays a ripple of ``FAx1`` full adders; synthesis took LVT cells for it. A
 trial with SLVT given to synthesis too gave 6.5% SLVT cells and the same
 estimate, so the grade keeps 1.0's flavours in synthesis and lets the setup
-repair in layout take SLVT where a path needs it.
-
-.. code-block:: text
-
-   Note: [FLOW-040] 22099 cells, 5293 of them registers, area 4334.5; the clock of 833 ps
-   is met with 4 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+repair in layout take SLVT where a path needs it. The synthesis log's line
+on the estimate is kept in ``tools/excerpts/r14_grade.txt``.
 
 3 Slice
 =======
@@ -198,14 +194,10 @@ port registers' earliest and latest arrival, which moved them by +3.1 and
 In both, every station was clocked ahead of its slices' port registers, by
 10 to 33 ps at slow and 0 to 22 ps at typical and fast. Copies whose both
 clock tree paths give the port registers' mean left the stations 17 to
-36 ps ahead by the top's clock report. The tree reports why it balances no
-finer:
-
-.. code-block:: text
-
-   [INFO CTS-0911] The tree is balanced: 56 ps are kept back for what cells, legalizing and
-   routing may add to a tree with skew on purpose (they mostly add less), which takes up the
-   limit of 10 ps. A limit of about 68 ps leaves room.
+36 ps ahead by the top's clock report. The tree's own report says why it
+balances no finer: it keeps 56 ps back for what cells, legalizing and
+routing may add, which takes up the whole skew limit of 10 ps (its line is
+kept in ``tools/excerpts/r14_grade.txt``).
 
 The grade therefore puts one ``BUFx4`` ahead of every leaf of the stations'
 registers after the tree (234 leaves, 5 of them shared with other registers,
