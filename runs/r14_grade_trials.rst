@@ -164,7 +164,7 @@ as boxes in database units, and the top's pins come out as 1.0's, byte for
 byte in the DEF. The slew miss lay on the scan enable's net from the west
 pin, which fed the buffers of three spine sections over some 400 um of
 wire. The flow's extraction and sign-off's agreed on that net (7.5 kOhm,
-61 fF), but the flow's timer read 203 ps and sign-off 354 ps: ``scan_en`` is
+61 fF), but the flow's timer read 203 ps and sign-off 335 ps: ``scan_en`` is
 held at 0 by case analysis in functional mode, and the flow's timer gives a
 constant net's driver no slew, so its limit checks saw only the wires'
 share. Two tries that did not address that were taken back: buffering every
@@ -179,11 +179,13 @@ and frozen checks passed (r14g).
 
 The slice's view sessions wrote its clock report at each corner; at slow the
 279 port registers lie 205.9 to 247.3 ps after the clock pin (mean 227.3)
-and the whole tree 202.8 to 248.1 ps (mean 225.8). The first copies of the
-views for the top shifted the shortest and longest clock tree path to the
-port registers' earliest and latest arrival, which moved them by +3.1 and
--1.4 ps. The flat station check gave 25.3 ps of 30 on the tree of r14e, but
-33.1 ps on the tree of r14h, which differed only by the 1 nm of the pins:
+and the whole tree 202.8 to 248.1 ps (mean 225.8), from the earliest early
+to the latest late arrival. The first copies of the views for the top
+shifted the shortest and longest clock tree path to the port registers'
+earliest and latest arrival, which moved them by +3.1 and -0.8 ps. The flat
+station check gave 25.3 ps of 30 on the tree of r14e, but 33.1 ps on the
+tree of r14h. That tree was built anew on the layout of r14g, whose pins and
+scan enable's repair differ from r14e's:
 
 .. code-block:: text
 
@@ -191,28 +193,37 @@ port registers' earliest and latest arrival, which moved them by +3.1 and
    slow 0.0315 ns, slice 6 up at slow 0.0323 ns, slice 7 down at slow 0.0312 ns, slice 7 up at
    slow 0.0331 ns over 0.030 ns
 
-In both, every station was clocked ahead of its slices' port registers, by
-10 to 33 ps at slow and 0 to 22 ps at typical and fast. Copies whose both
-clock tree paths give the port registers' mean left the stations 17 to
-36 ps ahead by the top's clock report. The tree's own report says why it
-balances no finer: it keeps 56 ps back for what cells, legalizing and
-routing may add, which takes up the whole skew limit of 10 ps (its line is
-kept in ``tools/excerpts/r14_grade.txt``).
+The flat check and the top's clock report both give the station's clock
+minus the slice register's, so a negative figure is a station clocked ahead.
+In r14h every pair at slow had the station ahead, by 10.8 to 33.1 ps, and at
+typical and fast by at most 22.6 ps. In r14e the stations were ahead by at
+most 25.3 ps, and a few pairs of slices 4 and 5 had the station up to
+13.9 ps later. Copies whose both clock tree paths give the port registers'
+mean gave another tree, the one that r14i kept, and it left the stations up
+to 36.5 ps ahead at slow by the top's clock report. The tree's own report
+says why it balances no finer: it keeps 56 ps back for what cells,
+legalizing and routing may add, which takes up the whole skew limit of
+10 ps (its line is kept in ``tools/excerpts/r14_grade.txt``).
 
 The grade therefore puts one ``BUFx4`` ahead of every leaf of the stations'
 registers after the tree (234 leaves, 5 of them shared with other registers,
-where the buffer drives the stations' pins alone), about 20 ps at slow and
-11 ps at fast. Flat timing then passed with every station within 25.6 ps of
-its slices' registers (r14i):
+where the buffer drives the stations' pins alone). In this layout's flat
+timing the buffers on the reported paths take 34 to 42 ps at slow and 18 to
+23 ps at fast, and on the same tree the top's clock report went from -36.5
+to +22.5 ps at slow. Flat timing then passed with every station within
+25.6 ps of its slices' registers, now mostly after them (r14i):
 
 .. code-block:: text
 
    FLAT PASS: setup WNS 0.027 ns, hold WNS 0.011 ns, 64 segments, 0 failures
    CLOCK PASS: station to slice register at most 0.0256 ns apart (at most 0.030 ns) at slow, typical, fast
 
-The later stations cost the hops away from them and help those toward them:
-at slow the hop from up station 0 to the output registers kept 161.5 ps and
-the hop from the input registers to down station 3 181.9 ps.
+Both long hops kept more than in r14e at slow, 161.5 ps (was 142.3) from up
+station 0 to the output registers and 181.9 ps (was 122.0) from the input
+registers to down station 3. The later stations help the second hop, whose
+capture clock is at the station, and cost the first, whose launch clock is
+there, but the tree and the setup repair after it were new as well. The
+Rona-MXQ 1,200 MHz grade, section 6, splits the change.
 
 With the stations later, the first flat timing of r14i held the outputs of
 slice 2 in shift mode to a hold budget of 0 ps and failed five of them by

@@ -60,8 +60,17 @@ hold slack, SS / FF, ps    +32.8 / +7.9    +31.2 / +10.8   +19.0 / +3.3    +38.7
 power at TT (workload)     37.9 mW         41.5 mW         328.9 mW        360.8 mW
 static IR drop             0.41%           0.50%           1.37%           1.50%
 router violations, DRC     0, 0            0, 0            0, 0            0, 0
-mutant survivors           5               5               97              97
+mutants caught, modules    29 of 30        29 of 30        30 of 30        30 of 30
+mutants caught, control    20 of 20        20 of 20        19 of 20        19 of 20
+surviving mutant           mutant 5        mutant 5        mutant 97       mutant 97
 =========================  ==============  ==============  ==============  ==============
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each
+level. The last row names the surviving mutant by its index in those draws.
+It is the same one in both releases, slice mutant 5 in the draw over all
+modules and top mutant 97 in the control draw. The sign-off bench does not
+catch either, and the project's monitor check (``make check-monitors``)
+catches both (section 6).
 
 Release 1.0's figures are those of r11 again (slice +32.8 ps and +8.2 ps,
 top +152.7 ps and +3.3 ps, 37.1 and 322.6 mW), and 1.1's those of r13. The

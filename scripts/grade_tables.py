@@ -127,11 +127,12 @@ def clock_table(top_dir, flat_dir):
             raise ReadError(f"no flat clock pairs {pairs}")
         if len(flat) != 16:
             raise ReadError(f"{len(flat)} rows in {pairs}, not 16")
-        worst = max(max(abs(float(row["station_minus_slice_min_ns"])), abs(float(row["station_minus_slice_max_ns"])))
-                    for row in flat)
-        rows.append([corner, f"{float(match.group(1)):+.1f}", f"{1000 * worst:.1f}", "30.0"])
-    return grid(["corner", "top's clock report, station minus slice port registers, ps",
-                 "flat timing, largest station to slice register, ps", "limit, ps"], rows)
+        # The pair furthest apart keeps its sign, as the top's report does.
+        worst = max((float(row[name]) for row in flat
+                     for name in ("station_minus_slice_min_ns", "station_minus_slice_max_ns")), key=abs)
+        rows.append([corner, f"{float(match.group(1)):+.1f}", f"{1000 * worst:+.1f}", "30.0"])
+    return grid(["corner", "top's clock report, station minus port registers' mean, ps",
+                 "flat timing, station minus slice register, ps", "limit either way, ps"], rows)
 
 
 def families_table(reports):
