@@ -595,12 +595,16 @@ if {$level eq "rona_mxq"} {
 # Scan chains of the level's own flops
 # ----------------------------------------------------------------------------
 
+# Spare flops stay off the chains until a metal fix stitches them in.
 set plain {}
 set port_registers {}
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
-  if {[string match SDF* $name]} {
+  if {[string match SDF* $name] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDF* $name]} {
     incr scan_flops
   } elseif {[regexp {^scan_(in|out)_reg_\d+$} [$inst getName]]} {
     lappend port_registers $inst
@@ -609,7 +613,7 @@ foreach inst $cells {
   }
 }
 rule scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] \
-  "$scan_flops scan flops, [llength $plain] plain storage cells [lrange $plain 0 2]"
+  "$scan_flops scan flops, [llength $plain] plain storage cells [lrange $plain 0 2], $spare_flops spare flops off the chains"
 
 # The top's scan port registers sit beside the west pins
 set port_register_reach 15.0

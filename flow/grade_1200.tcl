@@ -92,7 +92,7 @@ if {$design_name eq "rona_mxq"} {
   set layer_adjustments {M2 0.20 M3 0.15 M4 0.20 M5 0.10 M6 0.20 M7 0.10}
 }
 
-# The first sign-off of the grade's top read 354 ps of slew, against 320,
+# The first sign-off of the grade's top read 335 ps of slew, against 320,
 # at the far end of the scan enable's net from the west pin, where the flow
 # read 203 ps with the same parasitics (7.5 kOhm, 61 fF): scan_en is held at
 # 0 in functional mode, so the flow's timer gave its drivers no slew at all
@@ -106,55 +106,27 @@ if {$design_name eq "rona_mxq"} {
 # Stations' clocks
 # ----------------------------------------------------------------------------
 
-# The top's tree put the stations 10 to 33 ps ahead of the port registers of
-# their slices at the slow corner, 0 to 21 ps at typical and fast, in the
-# flat timing of two trees in a row, once over the specification's 30 ps,
-# although its own balance puts the slices' clock pins on their port
-# registers' insertion. The tree keeps some 55 ps back for what legalizing
-# and routing may add, so it balances no finer than that. One buffer ahead
-# of every leaf driver of the stations' registers, some 20 ps at slow and
-# 11 at fast, moves the stations into the middle of that band (on a leaf
-# that also clocks other registers, the buffer drives the stations' pins
-# alone); the hops
-# toward the stations gain the same time and those away from them lose it
-# (up station 0 to the output registers had 142 ps of flat slack).
+# The trees of the grade's trials put the stations up to 33 ps ahead of the
+# port registers of their slices at the slow corner in flat timing, once
+# over the specification's 30 ps, although the tree's own balance puts the
+# slices' clock pins on their port registers' insertion. The tree keeps
+# some 55 ps back for what legalizing and routing may add, so it balances no
+# finer than that. Release 2.0 puts one buffer ahead of every leaf driver of
+# the stations' registers (34 to 42 ps at slow, 18 to 23 at fast in flat
+# timing); on a leaf that also clocks other registers, the buffer drives the
+# stations' pins alone. The hops toward the stations gain that time and
+# those away from them lose it.
 if {$design_name eq "rona_mxq"} {
+  source [file join $flow_root flow rona_mxq station_clocks.tcl]
   set station_clock_delay_cell BUFx4_ASAP7_75t_R
 
-  proc flow_after_tree {} {
+  proc station_clocks_fixed {} {
     global station_clock_delay_cell
-    set pattern {^u_(dn|up)_station[0-9]+[./]}
-    set leaves {}
-    foreach pin [all_registers -clock_pins] {
-      if {![regexp $pattern [get_full_name $pin]]} {
-        continue
-      }
-      set net [get_nets -of_objects $pin]
-      dict set leaves [get_full_name $net] $net
-    }
     set delayed {}
     set mixed 0
-    foreach name [lsort [dict keys $leaves]] {
-      set net [dict get $leaves $name]
-      set station_loads {}
-      set other_loads 0
-      foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        if {[regexp $pattern [get_full_name $load]]} {
-          lappend station_loads $load
-        } else {
-          incr other_loads
-        }
-      }
-      set driver [get_pins -of_objects $net -filter "direction == output"]
-      if {$other_loads == 0 && [llength $driver] == 1} {
-        set inst [get_cells -of_objects $driver]
-        set loads [get_pins -of_objects $inst -filter "direction == input"]
-      } else {
-        # A leaf that also clocks other registers: the buffer drives the
-        # stations' registers alone.
-        set loads $station_loads
-        incr mixed
-      }
+    dict for {name leaf} [station_leaves] {
+      lassign $leaf loads rows shared
+      incr mixed $shared
       lappend delayed [insert_buffer -buffer_cell $station_clock_delay_cell -load_pins $loads \
                          -buffer_name station_clock_delay -net_name station_clock_delay]
     }
@@ -165,5 +137,110 @@ if {$design_name eq "rona_mxq"} {
     puts "stations' clocks: [llength $delayed] leaves delayed by one $station_clock_delay_cell,\
           $mixed of them shared with other registers, whose station loads alone took the buffer"
   }
+
+  proc flow_after_tree {} {
+    global spare_cells
+    if {$spare_cells} {
+      station_clocks_tuned
+    } else {
+      station_clocks_fixed
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Release 2.1 lays the grade out again with spare cells after global
+# placement (FLOW_SPARES = 1, flow/spares.tcl); release 2.0 has none.
+set spare_cells [flow_env FLOW_SPARES 0]
+
+# ----------------------------------------------------------------------------
+# Stations' clocks from measurement
+# ----------------------------------------------------------------------------
+
+# Two trees whose pins differed by 1 nm put the stations 25.3 and 33.1 ps
+# from their slices with the fixed buffers, so release 2.1 measures each
+# station leaf against the middle of its slices' port-register band, at
+# each corner in a session of its own, with no cell and with each candidate
+# ahead of the leaf, and keeps the choice whose worst corner lies nearest
+# the middle. A candidate whose slew at the stations' clock pins exceeds
+# station_clock_max_slew at any corner is passed over.
+set station_clock_cells    {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                            HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set station_clock_corners  {slow typical fast}
+set station_clock_max_slew 60.0
+
+proc station_clocks_tuned {} {
+  global station_clock_cells station_clock_corners station_clock_max_slew report_dir flow_root
+  set tree_db [file join $report_dir station_tree.odb]
+  write_db $tree_db
+  foreach corner $station_clock_corners {
+    set csv [file join $report_dir station_measure_$corner.csv]
+    set ::env(FLOW_CORNERS)  $corner
+    set ::env(FLOW_IN)       $tree_db
+    set saved_out            $::env(FLOW_OUT)
+    set ::env(FLOW_OUT)      $csv
+    set ::env(STATION_CELLS) $station_clock_cells
+    exec [info nameofexecutable] -no_init -threads 4 -exit \
+      [file join $flow_root flow rona_mxq station_measure.tcl] > [file join $report_dir station_measure_$corner.log] 2>@1
+    set ::env(FLOW_OUT) $saved_out
+    unset ::env(FLOW_CORNERS)
+    set stream [open $csv]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+      lassign [split $line ,] row_corner leaf rows mixed cell latency target slew
+      set measured($leaf,$cell,$corner) [list $latency $target $slew]
+    }
+    close $stream
+  }
+  file delete $tree_db
+
+  set table [open [file join $report_dir station_clocks.csv] w]
+  puts $table "leaf,rows,cell,[join [lmap corner $station_clock_corners {
+    string cat ${corner}_before_ps,${corner}_after_ps,${corner}_middle_ps}] ,],worst_after_ps"
+  set delayed {}
+  set counts [dict create]
+  dict for {name leaf} [station_leaves] {
+    lassign $leaf loads rows
+    set best none
+    set best_worst 1e30
+    foreach cell [concat none $station_clock_cells] {
+      set worst 0.0
+      set usable 1
+      foreach corner $station_clock_corners {
+        if {![info exists measured($name,$cell,$corner)]} {
+          error "stations' clocks: no figure for $name with $cell at $corner"
+        }
+        lassign $measured($name,$cell,$corner) latency target slew
+        set worst [expr {max($worst, abs($latency - $target))}]
+        if {$cell ne "none" && $slew > $station_clock_max_slew} {
+          set usable 0
+        }
+      }
+      if {$usable && $worst < $best_worst - 0.05} {
+        set best $cell
+        set best_worst $worst
+      }
+    }
+    set fields [list $name [join $rows " "] $best]
+    foreach corner $station_clock_corners {
+      lappend fields [lindex $measured($name,none,$corner) 0] [lindex $measured($name,$best,$corner) 0] \
+        [lindex $measured($name,none,$corner) 1]
+    }
+    lappend fields [format %.2f $best_worst]
+    puts $table [join $fields ,]
+    dict incr counts $best
+    if {$best ne "none"} {
+      lappend delayed [insert_buffer -buffer_cell $best -load_pins $loads \
+                         -buffer_name station_clock_delay -net_name station_clock_delay]
+    }
+  }
+  close $table
+  if {[llength $delayed]} {
+    set_dont_touch $delayed
+  }
+  puts "stations' clocks: [dict size [station_leaves]] leaves, cells chosen: $counts"
 }
 

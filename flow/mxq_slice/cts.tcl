@@ -18,6 +18,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 set ::clock_tree_built 1
 flow_read_constraints
 
+if {$spare_cells} {
+  source [file join $flow_root flow spares.tcl]
+  spare_hang_flops
+}
+
 # Scan ports are timed as in placement, so that hold repair covers the
 # shift paths from scan_in.
 unset_case_analysis [get_ports {scan_en scan_in}]

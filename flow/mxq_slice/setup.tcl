@@ -78,6 +78,9 @@ proc flow_scan_in_clock {} {
 
 set place_density_margin 0.08
 
+# A grade may add spare cells after global placement (flow/spares.tcl).
+set spare_cells 0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------

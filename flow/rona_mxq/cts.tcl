@@ -45,6 +45,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 set ::clock_tree_built 1
 flow_read_constraints
 
+if {$spare_cells} {
+  source [file join $flow_root flow spares.tcl]
+  spare_hang_flops
+}
+
 # A grade may move clocks of the tree once it is built (flow_after_tree).
 if {[llength [info procs flow_after_tree]]} {
   flow_after_tree

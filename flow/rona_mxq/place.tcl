@@ -38,6 +38,12 @@ global_placement -timing_driven -density $density
 source [file join $flow_root flow scan stitch.tcl]
 source [file join $flow_root flow scan port_registers.tcl]
 
+# Spare cells for metal-only fixes, among the placed cells
+if {$spare_cells} {
+  source [file join $flow_root flow spares.tcl]
+  spare_insert
+}
+
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------

@@ -110,6 +110,9 @@ proc flow_with_free_ports {script} {
 # slew or load limit as over it.
 set eco_limit_margin 0.10
 
+# A grade may add spare cells after global placement (flow/spares.tcl).
+set spare_cells 0
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
