@@ -72,8 +72,11 @@ MODEL_FILES := $(sort $(wildcard model/*.v model/*.sv))
 FLOW_GRADE ?=
 grade_suffix = $(if $(FLOW_GRADE),_$(FLOW_GRADE))
 
+# FLOW_SPARES = 1 adds a grade's spare cells after global placement.
+FLOW_SPARES ?=
+
 export THREADS PLATFORM_DIR LIB_SLOW LIB_EQUIV SRAM_LIB SRAM_LEF TECH_LEF CELL_LEFS
-export DONT_USE_CELLS SLICE_LIB RTL_FILES FLOW_GRADE FLOW_PINS_BUILD
+export DONT_USE_CELLS SLICE_LIB RTL_FILES FLOW_GRADE FLOW_PINS_BUILD FLOW_SPARES
 
 # ============================================================================
 # Stages
@@ -97,7 +100,7 @@ define stage
 	fi
 endef
 
-KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))
+KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))$(if $(FLOW_SPARES), spares)
 
 # The top repairs its last limit and slack misses on the routed database
 # before the fill.
@@ -534,32 +537,107 @@ grade-tables:
 	  --families "2.0 finished, 833 ps=$(grade_slice)/finish/families_slow.rpt"
 
 # ----------------------------------------------------------------------------
-# Checksums of 1.0 and 1.1
+# Checksums of 1.0, 1.1 and 2.0
 # ----------------------------------------------------------------------------
 
-# The results of every stage of 1.0 and 1.1, listed with their checksums,
-# and compared with an earlier list (CHECKSUMS_COMPARE), by default the one
-# in runs/ that this target wrote before the grade's release run, so that a
-# release run shows that the grade left both releases byte for byte as they
-# were. GDS files carry their write time and are not compared.
+# The results of every stage of 1.0, 1.1 and 2.0, listed with their
+# checksums, and compared with an earlier list (CHECKSUMS_COMPARE), by
+# default the one in runs/ written from the build of 2.0's release run, so
+# that a release run shows that later releases left the earlier ones byte
+# for byte as they were. GDS files carry their write time and are not
+# compared.
 CHECKSUM_FOLDERS := $(foreach stage,synth floorplan place cts route finish views,mxq_slice/$(stage)) \
                     $(foreach stage,synth floorplan place cts route eco finish,rona_mxq/$(stage)) \
                     eco1/mxq_slice/synth eco1/mxq_slice/eco eco1/mxq_slice/finish eco1/mxq_slice/views \
-                    eco1/rona_mxq/finish
-CHECKSUMS_COMPARE ?= runs/checksums_1_0_1_1.csv
+                    eco1/rona_mxq/finish \
+                    $(foreach stage,synth floorplan place cts route finish views views/balance,g$(GRADE_ID)/mxq_slice/$(stage)) \
+                    $(foreach stage,synth floorplan place cts route eco finish,g$(GRADE_ID)/rona_mxq/$(stage))
+CHECKSUMS_COMPARE ?= runs/checksums_1_0_to_2_0.csv
 
 .PHONY: checksums
 checksums:
 	@$(PYTHON) scripts/stage_checksums.py --build $(BUILD) $(foreach folder,$(CHECKSUM_FOLDERS),--folder $(folder)) \
-	  --csv $(BUILD)/checksums.csv --label "releases 1.0 and 1.1 at commit $(handoff_commit)" \
+	  --csv $(BUILD)/checksums.csv --label "releases 1.0, 1.1 and 2.0 at commit $(handoff_commit)" \
 	  $(if $(CHECKSUMS_COMPARE),--compare $(CHECKSUMS_COMPARE))
+
+# ============================================================================
+# Release 2.1: spare cells in the 1,200 MHz grade
+# ============================================================================
+
+# Release 2.1 lays out the grade again from 2.0's sources, with spare cells
+# after global placement at both levels and the stations' clocks tuned from
+# measurement. It is built in a folder of its own, so 2.0 keeps its results.
+SPARE_ID    := $(GRADE_ID)sp
+SPARE_BUILD := $(BUILD)/g$(SPARE_ID)
+
+spare_slice := $(SPARE_BUILD)/mxq_slice
+spare_top   := $(SPARE_BUILD)/rona_mxq
+
+.PHONY: g1200sp-synth g1200sp-slice g1200sp-top g1200sp-layout g1200sp-stage g1200sp-equiv
+
+spare_make = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) FLOW_GRADE=$(GRADE_ID) FLOW_SPARES=1 VT='$(GRADE_VT)' \
+             FLOW_PINS_BUILD=$(abspath $(BUILD)) \
+             RTL_FILES='$$(sort $$(wildcard $(GRADE_SRC)/rtl/*.sv))' \
+             MODEL_FILES='$$(sort $$(wildcard $(GRADE_SRC)/model/*.v $(GRADE_SRC)/model/*.sv))'
+
+g1200sp-synth: g1200-src
+	@$(spare_make) synth
+
+g1200sp-slice: g1200-src floorplan-slice
+	@$(spare_make) finish-slice
+
+g1200sp-top: g1200sp-slice floorplan-top
+	@$(spare_make) finish-top
+
+g1200sp-layout: g1200sp-top
+
+# Through a given stage, such as SPARE_STAGE=place-slice
+SPARE_STAGE ?= place-slice
+g1200sp-stage: g1200-src floorplan-slice
+	@$(spare_make) $(SPARE_STAGE)
+
+g1200sp-equiv: g1200sp-synth
+	@$(spare_make) equiv LEVEL=$(LEVEL)
+
+# ----------------------------------------------------------------------------
+# Own checks of 2.1
+# ----------------------------------------------------------------------------
+
+# The checks of 2.0, pointed at 2.1's layouts and sign-off reports, and the
+# spare check of both levels
+spare_check_vars = FLOW_GRADE=$(GRADE_ID) SOURCE_DIR=$(GRADE_SRC) BENCH_DESIGN=designs/rona_mxq_$(GRADE_ID).json \
+                   BENCH_PERIOD_NS=0.833 SLICE_BUILD=$(spare_slice) TOP_BUILD=$(spare_top) \
+                   CHECK_DIR=$(SPARE_BUILD)/checks \
+                   SLICE_REPORT=$(SIGNOFF_DIR)/mxq_slice_$(SPARE_ID)/report.json \
+                   TOP_REPORT=$(SIGNOFF_DIR)/rona_mxq_$(SPARE_ID)/report.json \
+                   LATENCY_NETLIST_DIR=$(SPARE_BUILD)/latency_netlist HANDOFF_DIR=$(SPARE_BUILD)/handoff
+
+.PHONY: check-all-g1200sp check-flat-g1200sp check-spares-g1200sp check-spares-placed-g1200sp
+
+check-all-g1200sp: g1200-src
+	@status=0; \
+	$(MAKE) --no-print-directory check-all $(spare_check_vars) || status=1; \
+	$(MAKE) --no-print-directory check-spares $(spare_check_vars) || status=1; \
+	$(MAKE) --no-print-directory check-spares-case || status=1; \
+	exit $$status
+
+check-flat-g1200sp:
+	@$(MAKE) --no-print-directory check-flat $(spare_check_vars)
+
+check-spares-g1200sp:
+	@$(MAKE) --no-print-directory check-spares $(spare_check_vars)
+
+# The spare check on the placed slice, before the tree
+check-spares-placed-g1200sp:
+	@$(MAKE) --no-print-directory check-spares-placed $(spare_check_vars) \
+	  SPARE_PLACED_DEF=$(spare_slice)/place/mxq_slice.def
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 .PHONY: layout signoff signoff-slice signoff-top signoff-eco1-slice signoff-eco1-top
-.PHONY: signoff-g1200-slice signoff-g1200-top
+.PHONY: signoff-g1200-slice signoff-g1200-top signoff-g1200sp-slice signoff-g1200sp-top
 
 SIGNOFF_JOBS ?= 8
 
@@ -585,23 +663,29 @@ signoff-g1200-slice: g1200-slice
 signoff-g1200-top: g1200-top
 	signoff run signoff/rona_mxq_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# The three releases from their sources to GDS, the six sign-off runs and
+signoff-g1200sp-slice: g1200sp-slice
+	signoff run signoff/mxq_slice_$(SPARE_ID).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-g1200sp-top: g1200sp-top
+	signoff run signoff/rona_mxq_$(SPARE_ID).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The four releases from their sources to GDS, the eight sign-off runs and
 # the project's own checks of each release, in four phases:
 #
 #   1. the layouts: 1.0 first, since the ECO of 1.1 starts from its routed
-#      layouts and the grade takes its pins, then 1.1 and the grade;
-#   2. the three slices' sign-off runs side by side, SIGNOFF_SIDE_JOBS jobs
+#      layouts and the grade takes its pins, then 1.1, 2.0 and 2.1;
+#   2. the four slices' sign-off runs side by side, SIGNOFF_SIDE_JOBS jobs
 #      each (each writes its own folder);
-#   3. the three tops' sign-off runs one after another, each after its
+#   3. the four tops' sign-off runs one after another, each after its
 #      slice's report; side by side, with other runs, one was stopped for
 #      want of memory in a trial;
-#   4. the own checks of the three releases side by side, each in its own
-#      check folder, and the checksums of 1.0's and 1.1's results.
+#   4. the own checks of the four releases side by side, each in its own
+#      check folder, and the checksums of 1.0's, 1.1's and 2.0's results.
 #
 # The output of the runs side by side goes to logs in $(SIGNOFF_LOGS) and is
 # printed once they end. A failure of one run does not stop the others, and
 # the target fails if any failed.
-SIGNOFF_SIDE_JOBS ?= 5
+SIGNOFF_SIDE_JOBS ?= 4
 SIGNOFF_LOGS      := $(BUILD)/signoff_logs
 
 # $(1) log name, $(2) command
@@ -619,20 +703,24 @@ signoff:
 	$(MAKE) --no-print-directory finish-slice finish-top || status=1; \
 	$(MAKE) --no-print-directory eco1-layout || status=1; \
 	$(MAKE) --no-print-directory g1200-layout || status=1; \
+	$(MAKE) --no-print-directory g1200sp-layout || status=1; \
 	$(MAKE) --no-print-directory $(BUILD)/venv/bin/pytest || status=1; \
 	$(call side_by_side,mxq_slice,signoff run signoff/mxq_slice.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
 	$(call side_by_side,mxq_slice_eco1,signoff run signoff/mxq_slice_eco1.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
 	$(call side_by_side,mxq_slice_1200,signoff run signoff/mxq_slice_1200.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
+	$(call side_by_side,mxq_slice_1200sp,signoff run signoff/mxq_slice_1200sp.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
 	wait; \
-	$(call print_side_by_side,mxq_slice mxq_slice_eco1 mxq_slice_1200); \
+	$(call print_side_by_side,mxq_slice mxq_slice_eco1 mxq_slice_1200 mxq_slice_1200sp); \
 	signoff run signoff/rona_mxq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rona_mxq_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rona_mxq_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rona_mxq_1200sp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(call side_by_side,check-all,$(MAKE) --no-print-directory check-all) \
 	$(call side_by_side,check-all-eco1,$(MAKE) --no-print-directory check-all-eco1) \
 	$(call side_by_side,check-all-g1200,$(MAKE) --no-print-directory check-all-g1200) \
+	$(call side_by_side,check-all-g1200sp,$(MAKE) --no-print-directory check-all-g1200sp) \
 	wait; \
-	$(call print_side_by_side,check-all check-all-eco1 check-all-g1200); \
+	$(call print_side_by_side,check-all check-all-eco1 check-all-g1200 check-all-g1200sp); \
 	$(MAKE) --no-print-directory checksums || status=1; \
 	exit $$status
 
@@ -643,7 +731,8 @@ signoff:
 # The hand-off folder is written anew from both routed levels once the flat
 # timing check has passed. HANDOFF_RUN names the run in the manifest, and
 # RELEASE the release: 1.1 by default, in the ECO's build folder, or 1.0;
-# GRADE=1200 takes release 2.0, the 1,200 MHz grade, in its build folder.
+# GRADE=1200 takes release 2.0, the 1,200 MHz grade, in its build folder,
+# and RELEASE=2.1 the grade with spare cells.
 GRADE           ?=
 RELEASE         ?= $(if $(filter $(GRADE_ID),$(GRADE)),2.0,1.1)
 HANDOFF_DIR     ?= $(BUILD)/handoff
@@ -671,16 +760,18 @@ handoff_make   = $(MAKE) --no-print-directory
 handoff_layout_1.0 := finish-slice finish-top
 handoff_layout_1.1 := eco1-layout
 handoff_layout_2.0 := g1200-layout
+handoff_layout_2.1 := g1200sp-layout
 handoff_vars_1.0   :=
 handoff_vars_1.1    = $(eco_check_vars)
 handoff_vars_2.0    = $(grade_check_vars)
+handoff_vars_2.1    = $(spare_check_vars)
 
 # A grade's functional constraints, copied into the hand-off under the
 # level's usual name; $(1) level
 handoff_func_sdc = constraints/$(1)$(grade_suffix).func.sdc
 
 handoff: $(handoff_layout_$(RELEASE))
-	@test -n "$(handoff_layout_$(RELEASE))" || { echo "handoff: RELEASE must be 1.0, 1.1 or 2.0 (GRADE=$(GRADE_ID)), not '$(RELEASE)'"; exit 1; }
+	@test -n "$(handoff_layout_$(RELEASE))" || { echo "handoff: RELEASE must be 1.0, 1.1, 2.0 (GRADE=$(GRADE_ID)) or 2.1, not '$(RELEASE)'"; exit 1; }
 	@test -z "$(GRADE)" -o "$(GRADE)" = "$(GRADE_ID)" || { echo "handoff: GRADE must be $(GRADE_ID) or empty, not '$(GRADE)'"; exit 1; }
 	@$(handoff_make) handoff-release $(handoff_vars_$(RELEASE))
 
