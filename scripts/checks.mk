@@ -172,6 +172,60 @@ check-supply:
 	  exit $${PIPESTATUS[0]}
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters, ties, clocks and reach of the spare cells, against the plan that
+# placement wrote. CI runs the placed slice, and the bad case must fail.
+.PHONY: check-spares check-spares-placed check-spares-case spare-case
+
+SPARE_REACH_SLICE ?= 15
+SPARE_REACH_TOP   ?= 40
+SPARE_PLACED_DEF  ?= $(SLICE_BUILD)/place/mxq_slice.def
+SPARE_PLAN        ?= $(dir $(SPARE_PLACED_DEF))spares.csv
+SPARE_CASE        ?= tests/cases/spares_cluster_removed
+
+spare_check      = $(PYTHON) scripts/spare_check.py
+spare_slice_lefs = $(foreach lef,$(CHECK_LEFS),--lef $(lef))
+spare_top_lefs   = $(foreach lef,$(CHECK_LEFS) $(SLICE_BUILD)/views/mxq_slice.lef,--lef $(lef))
+
+check-spares:
+	@status=0; \
+	$(spare_check) --def $(SLICE_FINISH)/mxq_slice.def $(spare_slice_lefs) --stage final \
+	  --reach $(SPARE_REACH_SLICE) --plan $(SLICE_BUILD)/place/spares.csv \
+	  --out $(CHECK_DIR)/spares_mxq_slice.rpt || status=1; \
+	$(spare_check) --def $(TOP_FINISH)/rona_mxq.def $(spare_top_lefs) --stage final \
+	  --reach $(SPARE_REACH_TOP) --plan $(TOP_BUILD)/place/spares.csv \
+	  --out $(CHECK_DIR)/spares_rona_mxq.rpt || status=1; \
+	exit $$status
+
+# An empty SPARE_PLAN leaves out the comparison with the plan.
+check-spares-placed:
+	@$(spare_check) --def $(SPARE_PLACED_DEF) $(spare_slice_lefs) --stage placed \
+	  --reach $(SPARE_REACH_SLICE) $(if $(SPARE_PLAN),--plan $(SPARE_PLAN)) \
+	  --out $(CHECK_DIR)/spares_placed.rpt
+
+# The case lacks one cluster, so the check must fail on the reach and on the
+# planned cluster that is missing.
+check-spares-case:
+	@output=$$($(spare_check) --def $(SPARE_CASE).def.gz $(spare_slice_lefs) --stage placed \
+	  --reach $(SPARE_REACH_SLICE) --plan $(SPARE_CASE).csv 2>&1); status=$$?; \
+	echo "$$output" | grep '^SPARES'; \
+	if [ $$status -eq 1 ] \
+	  && echo "$$output" | grep -q '^SPARES FAIL mxq_slice: largest distance .* over the limit' \
+	  && echo "$$output" | grep -q '^SPARES FAIL mxq_slice: planned cluster spare_c[0-9]* .* is not in the layout'; then \
+	  echo "SPARES CASE PASS: the check fails on the case with a cluster removed, as expected"; \
+	else \
+	  echo "SPARES CASE FAIL: the check does not fail on the reach and the missing cluster (exit $$status)"; \
+	  exit 1; \
+	fi
+
+# Writes the case again from a placed slice and its plan
+spare-case:
+	@$(PYTHON) scripts/spare_case.py --def $(SPARE_PLACED_DEF) $(spare_slice_lefs) --plan $(SPARE_PLAN) \
+	  --reach $(SPARE_REACH_SLICE) --out $(SPARE_CASE).def.gz --out-plan $(SPARE_CASE).csv
+
+# ============================================================================
 # Latency on the routed netlists
 # ============================================================================
 
