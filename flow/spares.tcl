@@ -534,7 +534,9 @@ proc spare_clock_root {net} {
 # that spare_barred_registers matches, if one lies within spare_leaf_reach.
 # Otherwise it takes a leaf buffer of its own on the net above the nearest
 # free-running leaf, so that no port register and no station leaf, whose
-# delay the top tunes, carries a long branch to a spare.
+# delay the top tunes, carries a long branch to a spare. The buffer and its
+# net take different names, since a netlist keeps cells and nets in one
+# name space.
 proc spare_hang_flops {} {
   global spare_leaf_reach spare_barred_registers clock_buffers
   set block [ord::get_db_block]
@@ -611,7 +613,7 @@ proc spare_hang_flops {} {
     set buffer [odb::dbInst_create $block $leaf_master $name]
     $buffer setLocation $fx $fy
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block clock_leaf_net_[$flop getName]]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$parent getNet]
     [$buffer findITerm Y] connect $net
