@@ -11,6 +11,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 include scripts/checks.mk
+include drill/drill.mk
 
 # ============================================================================
 # Kit
@@ -631,6 +632,43 @@ check-spares-g1200sp:
 check-spares-placed-g1200sp:
 	@$(MAKE) --no-print-directory check-spares-placed $(spare_check_vars) \
 	  SPARE_PLACED_DEF=$(spare_slice)/place/mxq_slice.def
+
+# ----------------------------------------------------------------------------
+# Spare cells' document, maps and the stations' table
+# ----------------------------------------------------------------------------
+
+# The tables of doc/spares.rst from the sign-off reports of 2.0 and 2.1, the
+# spare check's reports and both releases' final netlists; the spare maps of
+# both levels; the stations' clock table of a run record. SPARE_DOC_RUN
+# names the run and commit of the build, and SPARE_RECORD the record's table.
+SPARE_DOC     := doc/spares.rst
+SPARE_DOC_RUN ?=
+SPARE_RECORD  ?=
+SPARE_MAPS    ?= runs/pictures
+
+.PHONY: spare-tables spare-maps station-table
+
+spare-tables:
+	@test -n "$(SPARE_DOC_RUN)" || { echo "spare-tables: SPARE_DOC_RUN must name the run"; exit 1; }
+	@$(PYTHON) scripts/spare_tables.py --doc $(SPARE_DOC) --run "$(SPARE_DOC_RUN)" \
+	  $(foreach level,mxq_slice rona_mxq, \
+	    --report "$(level), 2.0=$(SIGNOFF_DIR)/$(level)_$(GRADE_ID)/report.json" \
+	    --report "$(level), 2.1=$(SIGNOFF_DIR)/$(level)_$(SPARE_ID)/report.json" \
+	    --netlist "$(level), 2.0=$(GRADE_BUILD)/$(level)/finish/$(level).v" \
+	    --netlist "$(level), 2.1=$(SPARE_BUILD)/$(level)/finish/$(level).v" \
+	    --spares "$(level)=$(SPARE_BUILD)/checks/spares_$(level).rpt")
+
+spare-maps:
+	@$(KLAYOUT_PYTHON) scripts/spare_map.py --def $(spare_slice)/finish/mxq_slice.def \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --out $(SPARE_MAPS)/spares_mxq_slice.png --width 800
+	@$(KLAYOUT_PYTHON) scripts/spare_map.py --def $(spare_top)/finish/rona_mxq.def \
+	  $(foreach lef,$(CHECK_LEFS) $(spare_slice)/views/mxq_slice.lef,--lef $(lef)) \
+	  --out $(SPARE_MAPS)/spares_rona_mxq.png --width 600
+
+station-table:
+	@test -n "$(SPARE_RECORD)" -a -n "$(SPARE_DOC_RUN)" || { echo "station-table: SPARE_RECORD and SPARE_DOC_RUN must be set"; exit 1; }
+	@$(PYTHON) scripts/station_table.py --csv $(spare_top)/cts/station_clocks.csv --out $(SPARE_RECORD) \
+	  --label "$(SPARE_DOC_RUN)"
 
 # ============================================================================
 # Sign-off

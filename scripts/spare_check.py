@@ -221,7 +221,7 @@ def clock_fault(layout, net, root):
     return "the driver chain does not end"
 
 
-def check_cells(layout, stage):
+def check_cells(layout, stage, used):
     problems = []
     clusters = {}
     for name, master in layout.master.items():
@@ -231,8 +231,12 @@ def check_cells(layout, stage):
         if not match:
             problems.append(f"{name} is not named for a cluster")
             continue
-        cluster = clusters.setdefault(f"spare_c{match.group(1)}", {"tie": None, "cells": {}})
-        if master == TIE_MASTER:
+        cluster = clusters.setdefault(f"spare_c{match.group(1)}", {"tie": None, "cells": {}, "used": {}})
+        if name in used and master in KINDS:
+            cluster["used"][name] = KINDS[master]
+        elif name in used:
+            problems.append(f"{name} is listed as used by a fix but is a {master}")
+        elif master == TIE_MASTER:
             if name != f"spare_c{match.group(1)}_tie":
                 problems.append(f"{name} is a tie cell beside the cluster's own")
             else:
@@ -271,6 +275,8 @@ def check_cells(layout, stage):
             if inst == members["tie"] and layout.direction(inst, pin) == "OUTPUT":
                 continue
             if inst in members["cells"] and layout.direction(inst, pin) == "INPUT" and pin != "CLK":
+                continue
+            if inst in members["used"]:
                 continue
             problems.append(f"{tie_net} carries {inst} {pin}")
 
@@ -381,6 +387,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance allowed, um")
     parser.add_argument("--stage", choices=("placed", "final"), required=True)
     parser.add_argument("--plan", help="the flow's spares.csv, whose clusters must all be placed")
+    parser.add_argument("--used", help="file of spares taken by metal fixes, one name a line")
     parser.add_argument("--out", help="report file")
     arguments = parser.parse_args()
 
@@ -393,15 +400,28 @@ def main():
                     and layout.masters.kind[layout.master[name]] in ("CORE", "BLOCK")]
         if unplaced:
             raise ReadError(f"{len(unplaced)} cells are not placed, {unplaced[0]} first")
-        problems, clusters, facts = check_cells(layout, arguments.stage)
+        used = set()
+        if arguments.used:
+            try:
+                used = {line.split("#")[0].strip() for line in Path(arguments.used).read_text().splitlines()}
+            except OSError as error:
+                raise ReadError(f"can't read {arguments.used}: {error}")
+            used.discard("")
+            unknown = sorted(name for name in used if name not in layout.master)
+            if unknown:
+                raise ReadError(f"{len(unknown)} spares listed as used are not in the layout, {unknown[0]} first")
+        problems, clusters, facts = check_cells(layout, arguments.stage, used)
+        if used:
+            facts.append(f"used by fixes: {len(used)} spares, {', '.join(sorted(used))}; "
+                         f"their rules are not judged, and each cluster is judged on the rest")
         lines += [f"Spare cells of {level} at stage {arguments.stage}, {arguments.def_path}", ""]
         lines += tables(layout, clusters) + [""] + facts
 
         if arguments.plan:
             plan = read_plan(arguments.plan)
             for cluster, row in plan.items():
-                count = len(clusters[cluster]["cells"]) + (clusters[cluster]["tie"] is not None) \
-                    if cluster in clusters else 0
+                count = len(clusters[cluster]["cells"]) + len(clusters[cluster]["used"]) \
+                    + (clusters[cluster]["tie"] is not None) if cluster in clusters else 0
                 if cluster not in clusters:
                     problems.append(f"planned cluster {cluster} ({row['kind']} at {row['x_um']}, "
                                     f"{row['y_um']} um) is not in the layout")
@@ -437,7 +457,7 @@ def main():
     if arguments.out:
         Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.out).write_text("\n".join(lines) + "\n")
-        lines = [line for line in lines if line.startswith(("clock", "largest", "plan", "note", "SPARES"))]
+        lines = [line for line in lines if line.startswith(("clock", "largest", "plan", "note", "used", "SPARES"))]
     print("\n".join(lines))
     return 1 if problems else 0
 
