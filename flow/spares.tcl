@@ -63,14 +63,17 @@ if {$design_name eq "mxq_slice"} {
   set spare_snap       20.0
 }
 
-# Spare flops hang on leaves within spare_leaf_reach um; the top keeps them
-# off the stations' leaves, which it tunes against the slices.
+# Spare flops join leaves within spare_leaf_reach um; the top keeps them off
+# the stations' leaves, which it tunes against the slices, and off its tree
+# builder's sinks (spare_release_flops).
 if {$design_name eq "mxq_slice"} {
   set spare_leaf_reach       12.0
   set spare_barred_registers {}
+  set spare_tree_sinks       1
 } else {
   set spare_leaf_reach       20.0
   set spare_barred_registers {^u_(dn|up)_station[0-9]+[./]}
+  set spare_tree_sinks       0
 }
 
 # Room around a cluster's centre, um, and the width of its rows
@@ -513,28 +516,31 @@ proc spare_port_registers {} {
   return $registers
 }
 
-# Net at the root of a clock net: the clock port's, or a clock gate's output
-proc spare_clock_root {net} {
-  for {set depth 0} {$depth < 50} {incr depth} {
-    set driver [spare_driver $net]
-    if {$driver eq ""} {
-      return [$net getName]
+# The spare flops join the clock net at placement, so that the placer sees
+# them. At the top they leave it while the tree is built: 32 of them spread
+# over the strips and channels took the tree's balance of the slices' clock
+# pins from 5 ps (release 2.0) to 26 ps, and 12.8 ps without them. In the
+# slice the tree keeps them, since the tree built without them lost 17 ps of
+# setup slack on a lane's shift path. spare_hang_flops puts them back.
+proc spare_release_flops {} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      [$inst findITerm CLK] disconnect
+      incr released
     }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|CLKBUF|INV)} [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
   }
-  error "spares: clock net [$net getName] has no root"
+  puts "spares: $released flops off the clock net while the tree is built"
 }
 
-# After the tree, each spare flop goes on the nearest leaf of the
+# After the tree, each spare flop goes on the nearest net of the
 # free-running tree that clocks no port register, no slice and no register
-# that spare_barred_registers matches, if one lies within spare_leaf_reach.
-# Otherwise it takes a leaf buffer of its own on the net above the nearest
-# free-running leaf, so that no port register and no station leaf, whose
-# delay the top tunes, carries a long branch to a spare. The buffer and its
+# that spare_barred_registers matches, measured to the nearest pin of the
+# net. If that net clocks registers and lies within spare_leaf_reach, the
+# flop joins it; otherwise the flop takes a leaf buffer of its own beside it,
+# driven from that net, so that no long branch loads a net above port
+# registers or station leaves, whose delay the top tunes. The buffer and its
 # net take different names, since a netlist keeps cells and nets in one
 # name space.
 proc spare_hang_flops {} {
@@ -543,101 +549,134 @@ proc spare_hang_flops {} {
   set dbu   [$block getDbUnitsPerMicron]
   set db    [ord::get_db]
   set port_registers [spare_port_registers]
-  set root_net [[[$block findBTerm clk] getNet] getName]
+  set root [[$block findBTerm clk] getNet]
+
+  # Nets of the free-running tree, from the clock port through buffers
+  set tree {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Open nets with their pins' places, and whether they clock registers
+  set open {}
+  set candidates {}
+  set leaf_nets [dict create]
+  set open_leaves [dict create]
+  foreach net $tree {
+    set barred 0
+    set leaf 0
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match spare_* [$inst getName]]} {
+        continue
+      }
+      lappend places [$inst getLocation]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[$master isBlock] || [dict exists $port_registers [$inst getName]]
+          || ($spare_barred_registers ne "" && [regexp $spare_barred_registers [$inst getName]])} {
+        set barred 1
+      }
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        set leaf 1
+      }
+    }
+    dict set leaf_nets [$net getName] $leaf
+    if {!$barred} {
+      lappend open [list $net $leaf $places]
+    }
+  }
+
+  # Only leaves and the nets right above them, so that a spare is clocked
+  # near the registers' insertion
+  foreach entry $open {
+    lassign $entry net leaf
+    set low $leaf
+    foreach iterm [$net getITerms] {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"
+          && [dict exists $leaf_nets [[$output getNet] getName]] && [dict get $leaf_nets [[$output getNet] getName]]} {
+        set low 1
+      }
+    }
+    if {$low} {
+      lappend candidates $entry
+      dict set open_leaves [$net getName] $leaf
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "spares: no net of the free-running tree is open to spare flops"
+  }
 
   set spares {}
-  set leaves [dict create]
-  set barred [dict create]
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set flop [regexp {^(SDF|DFF)} [$master getName]]
-    if {[string match spare_* [$inst getName]]} {
-      if {$flop} {
-        lappend spares $inst
-      }
-      continue
-    }
-    set clock ""
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {([$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK clk}) && [$iterm isInputSignal]} {
-        set clock [$iterm getNet]
-      }
-    }
-    if {$clock eq "" || $clock eq "NULL"} {
-      continue
-    }
-    if {[$master isBlock] || [dict exists $port_registers [$inst getName]]
-        || ($spare_barred_registers ne "" && [regexp $spare_barred_registers [$inst getName]])} {
-      dict set barred [$clock getName] 1
-    }
-    if {$flop} {
-      dict set leaves [$clock getName] 1
+    if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend spares $inst
     }
   }
-
-  set free_running {}
-  set candidates {}
-  dict for {name unused} $leaves {
-    set net [$block findNet $name]
-    set driver [spare_driver $net]
-    if {$driver eq "" || [spare_clock_root $net] ne $root_net} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    lappend free_running [list $net $x $y]
-    if {![dict exists $barred $name]} {
-      lappend candidates [list $net $x $y]
-    }
-  }
-  if {[llength $free_running] == 0} {
-    error "spares: no leaf of the free-running tree"
-  }
-
   set on_leaves 0
   set own_leaves 0
   set leaf_master [$db findMaster [lindex $clock_buffers 0]]
   foreach flop $spares {
     set clock_pin [$flop findITerm CLK]
-    lassign [$flop getLocation] fx fy
-    set leaf [spare_nearest_leaf $candidates $fx $fy]
-    $clock_pin disconnect
-    if {$leaf ne "" && [lindex $leaf 1] <= $spare_leaf_reach * $dbu} {
-      $clock_pin connect [lindex $leaf 0]
+    set current [$clock_pin getNet]
+    if {$current ne "NULL" && [dict exists $open_leaves [$current getName]]
+        && [dict get $open_leaves [$current getName]]} {
       incr on_leaves
       continue
     }
-    set nearest [lindex [spare_nearest_leaf $free_running $fx $fy] 0]
-    set parent [[[spare_driver $nearest] getInst] findITerm A]
+    lassign [$flop getLocation] fx fy
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+      lassign $candidate net leaf places
+      foreach place $places {
+        lassign $place x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+    }
+    lassign $best net leaf
+    $clock_pin disconnect
+    if {$leaf && $best_distance <= $spare_leaf_reach * $dbu} {
+      $clock_pin connect $net
+      incr on_leaves
+      continue
+    }
     set name clock_leaf_[$flop getName]
     set buffer [odb::dbInst_create $block $leaf_master $name]
     $buffer setLocation $fx $fy
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_leaf_net_[$flop getName]]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$parent getNet]
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
+    set leaf_net [odb::dbNet_create $block clock_leaf_net_[$flop getName]]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    $clock_pin connect $leaf_net
     incr own_leaves
   }
   puts [format "spares: %d flops on the tree, %d on leaves without port registers, %d on leaf buffers of their own" \
           [llength $spares] $on_leaves $own_leaves]
-}
-
-# Nearest leaf {net distance} of a list of {net x y}, in database units
-proc spare_nearest_leaf {leaves fx fy} {
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    return ""
-  }
-  return [list $best $best_distance]
 }

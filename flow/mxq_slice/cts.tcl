@@ -12,6 +12,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # Clock tree
 # ----------------------------------------------------------------------------
 
+if {$spare_cells} {
+  source [file join $flow_root flow spares.tcl]
+  if {!$spare_tree_sinks} {
+    spare_release_flops
+  }
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable
@@ -19,7 +25,6 @@ set ::clock_tree_built 1
 flow_read_constraints
 
 if {$spare_cells} {
-  source [file join $flow_root flow spares.tcl]
   spare_hang_flops
 }
 

@@ -37,6 +37,12 @@ puts [format "clock trunk from %.2f %.2f to %.2f %.2f" $trunk_pin_offset $trunk_
 
 # The slices' clock pins are sinks with the insertion delay of their timing
 # views, balanced against the stations and port registers in the spine.
+if {$spare_cells} {
+  source [file join $flow_root flow spares.tcl]
+  if {!$spare_tree_sinks} {
+    spare_release_flops
+  }
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -46,7 +52,6 @@ set ::clock_tree_built 1
 flow_read_constraints
 
 if {$spare_cells} {
-  source [file join $flow_root flow spares.tcl]
   spare_hang_flops
 }
 
