@@ -638,7 +638,7 @@ check-spares-placed-g1200sp:
 # ----------------------------------------------------------------------------
 
 # The tables of doc/spares.rst from the sign-off reports of 2.0 and 2.1, the
-# spare check's reports and both releases' final netlists; the spare maps of
+# spare check's reports and both releases' builds; the spare maps of
 # both levels; the stations' clock table of a run record. SPARE_DOC_RUN
 # names the run and commit of the build, and SPARE_RECORD the record's table.
 SPARE_DOC     := doc/spares.rst
@@ -654,9 +654,8 @@ spare-tables:
 	  $(foreach level,mxq_slice rona_mxq, \
 	    --report "$(level), 2.0=$(SIGNOFF_DIR)/$(level)_$(GRADE_ID)/report.json" \
 	    --report "$(level), 2.1=$(SIGNOFF_DIR)/$(level)_$(SPARE_ID)/report.json" \
-	    --netlist "$(level), 2.0=$(GRADE_BUILD)/$(level)/finish/$(level).v" \
-	    --netlist "$(level), 2.1=$(SPARE_BUILD)/$(level)/finish/$(level).v" \
-	    --spares "$(level)=$(SPARE_BUILD)/checks/spares_$(level).rpt")
+	    --spares "$(level)=$(SPARE_BUILD)/checks/spares_$(level).rpt") \
+	  --build "2.0=$(GRADE_BUILD)" --build "2.1=$(SPARE_BUILD)"
 
 spare-maps:
 	@$(KLAYOUT_PYTHON) scripts/spare_map.py --def $(spare_slice)/finish/mxq_slice.def \

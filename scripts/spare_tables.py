@@ -6,8 +6,8 @@
 # Writes the tables between the "spare-table begin NAME" and "spare-table
 # end NAME" markers of the spare cells' document: the spares of each level
 # by kind and cluster size, from the spare check's reports, and release
-# 2.1's figures beside 2.0's, from the sign-off reports and both releases'
-# final netlists.
+# 2.1's figures beside 2.0's, from the sign-off reports, both releases'
+# final netlists and their stage logs.
 #
 # Seen to fail on a bad input: a spare report without its verdict line stops
 # with "SPARE TABLES FAIL: no verdict in REPORT" and exit 1, and the document
@@ -78,14 +78,25 @@ def figure(figures, name, path):
     return figures[name]
 
 
-def slvt(path):
-    if not Path(path).is_file():
+def flavours(build, level):
+    path = Path(build) / level / "finish" / f"{level}.v"
+    if not path.is_file():
         raise ReadError(f"no netlist at {path}")
-    flavours = flavour_count(path)
-    total = sum(flavours.values())
-    if total == 0:
+    counts = flavour_count(path)
+    if sum(counts.values()) == 0:
         raise ReadError(f"no cells in {path}")
-    return 100.0 * flavours["SL"] / total
+    return counts
+
+
+def log_figure(build, level, stage, pattern):
+    path = Path(build) / level / stage / f"{level}.log"
+    try:
+        found = re.findall(pattern, path.read_text(), re.M)
+    except OSError as error:
+        raise ReadError(f"can't read {path}: {error}")
+    if not found:
+        raise ReadError(f"no '{pattern}' in {path}")
+    return float(found[-1])
 
 
 def table(header, rows):
@@ -98,21 +109,21 @@ def table(header, rows):
     return lines
 
 
-def counts_table(spares, reports, run):
+def counts_table(spares, builds, run):
     rows = []
     for level in LEVELS:
         data = spares[level]
-        placed = figure(reports[f"{level}, 2.1"], "placed_cells", level)
+        placed = sum(flavours(builds["2.1"], level).values())
         cells = data["spares"] + data["clusters"]
         sizes = ", ".join(f"{count} of {size}" for size, count in sorted(data["sizes"].items(), reverse=True))
         rows.append([level, data["clusters"], sizes, data["spares"], data["clusters"], cells,
                      f"{100.0 * cells / placed:.1f}%", f"{data['distance']:.1f} of {data['limit']:.0f} um"])
-    header = ["level", "clusters", "cells a cluster", "spares", "ties", "cells", "of placed cells",
+    header = ["level", "clusters", "cells a cluster", "spares", "ties", "cells", "of the level's cells",
               "largest distance"]
     return [f"*{run}*", ""] + table(header, rows)
 
 
-def compare_table(spares, reports, netlists, run):
+def compare_table(spares, reports, builds, run):
     rows = []
 
     def add(name, key, scale, unit, digits=1):
@@ -128,19 +139,27 @@ def compare_table(spares, reports, netlists, run):
         add(f"setup slack, {title}, ps", f"setup_slack_func_{corner}_ns", 1000.0, "ps")
     for corner, title in CORNERS:
         add(f"hold slack, {title}, ps", f"hold_slack_func_{corner}_ns", 1000.0, "ps")
+    rows.append(["utilization at the floorplan, %", "mxq_slice",
+                 *(f"{log_figure(builds[release], 'mxq_slice', 'floorplan', r'^utilization ([0-9.]+) %'):.1f}"
+                   for release in ("2.0", "2.1"))])
+    for level in LEVELS:
+        rows.append(["utilization placed, %", level,
+                     *(f"{log_figure(builds[release], level, 'place', r'DPL-0009\] Utilization: ([0-9.]+)%'):.1f}"
+                       for release in ("2.0", "2.1"))])
     add("utilization routed, %", "utilisation_pct", 1.0, "%")
     add("power at TT, workload, mW", "power_mw", 1.0, "mW")
     add("leakage at TT, mW", "leakage_power_mw", 1.0, "mW", 3)
     add("static IR drop, %", "ir_drop_pct", 1.0, "%", 2)
+    counts = {(level, release): flavours(builds[release], level) for level in LEVELS for release in ("2.0", "2.1")}
     for level in LEVELS:
-        rows.append(["SLVT share, %", level,
-                     *(f"{slvt(netlists[f'{level}, {release}']):.1f}" for release in ("2.0", "2.1"))])
+        rows.append(["SLVT share, %", level, *(f"{100.0 * counts[level, release]['SL'] / sum(counts[level, release].values()):.1f}"
+                                               for release in ("2.0", "2.1"))])
     for level in LEVELS:
-        before = figure(reports[f"{level}, 2.0"], "placed_cells", level)
-        after = figure(reports[f"{level}, 2.1"], "placed_cells", level)
+        before = sum(counts[level, "2.0"].values())
+        after = sum(counts[level, "2.1"].values())
         spare_cells = spares[level]["spares"] + spares[level]["clusters"]
-        rows.append(["placed cells", level, f"{before:,}", f"{after:,}"])
-        rows.append(["placed cells without spares", level, f"{before:,}", f"{after - spare_cells:,}"])
+        rows.append(["cells, final netlist", level, f"{before:,}", f"{after:,}"])
+        rows.append(["cells without spares", level, f"{before:,}", f"{after - spare_cells:,}"])
     return [f"*{run}*", ""] + table(["figure", "level", "2.0", "2.1"], rows)
 
 
@@ -159,23 +178,25 @@ def main():
     parser.add_argument("--run", required=True, help="run and commit of the build")
     parser.add_argument("--report", action="append", required=True, help="'LEVEL, RELEASE=report.json'")
     parser.add_argument("--spares", action="append", required=True, help="LEVEL=spare check report")
-    parser.add_argument("--netlist", action="append", required=True, help="'LEVEL, RELEASE=final netlist'")
+    parser.add_argument("--build", action="append", required=True, help="RELEASE=build folder of the release")
     args = parser.parse_args()
 
     try:
         reports = {label: read_report(path) for label, path in pairs(args.report, "report").items()}
         spares = {level: read_spares(path) for level, path in pairs(args.spares, "spares").items()}
-        netlists = pairs(args.netlist, "netlist")
+        builds = pairs(args.build, "build")
+        for release in ("2.0", "2.1"):
+            if release not in builds:
+                raise ReadError(f"no build folder for {release}")
         for level in LEVELS:
             if level not in spares:
                 raise ReadError(f"no spare report for {level}")
             for release in ("2.0", "2.1"):
-                for given, what in ((reports, "sign-off report"), (netlists, "netlist")):
-                    if f"{level}, {release}" not in given:
-                        raise ReadError(f"no {what} for '{level}, {release}'")
+                if f"{level}, {release}" not in reports:
+                    raise ReadError(f"no sign-off report for '{level}, {release}'")
         text = Path(args.doc).read_text()
-        text = replace(text, "counts", counts_table(spares, reports, args.run), args.doc)
-        text = replace(text, "compare", compare_table(spares, reports, netlists, args.run), args.doc)
+        text = replace(text, "counts", counts_table(spares, builds, args.run), args.doc)
+        text = replace(text, "compare", compare_table(spares, reports, builds, args.run), args.doc)
     except ReadError as error:
         print(f"SPARE TABLES FAIL: {error}")
         return 1
