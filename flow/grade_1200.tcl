@@ -141,6 +141,7 @@ if {$design_name eq "rona_mxq"} {
   proc flow_after_tree {} {
     global spare_cells
     if {$spare_cells} {
+      strip_clock_buffers
       station_clocks_tuned
     } else {
       station_clocks_fixed
@@ -156,6 +157,56 @@ if {$design_name eq "rona_mxq"} {
 # placement (FLOW_SPARES = 1, flow/spares.tcl); release 2.0 has none.
 set spare_cells [flow_env FLOW_SPARES 0]
 
+# A leaf buffer of the output registers' tree, legalized into the strip
+# between slice 6 and the north edge, read 2.08% of VDD drop at sign-off
+# against the top's 2% (run r16l): the strips beside the spine lie far from
+# the supply bumps. 2.1's top moves every clock buffer that the tree puts
+# there into the spine, beside the fence it serves, before the repair
+# legalizes it.
+proc strip_clock_buffers {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set west 0
+  set east [[$block getDieArea] xMax]
+  set south [[$block getDieArea] yMax]
+  set north 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
+        set west [expr {max($west, [$box xMax] + [[$inst getHalo] xMax])}]
+      } else {
+        set east [expr {min($east, [$box xMin] - [[$inst getHalo] xMin])}]
+      }
+      set south [expr {min($south, [$box yMin] - [[$inst getHalo] yMin])}]
+      set north [expr {max($north, [$box yMax] + [[$inst getHalo] yMax])}]
+    }
+  }
+  set margin [expr {round(2.0 * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {($y < $south || $y > $north) && ($x < $west || $x > $east)} {
+      set x [expr {min(max($x, $west + $margin), $east - $margin)}]
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set y [expr {$y > $north ? [$box yMin] - $margin : [$box yMax] + $margin}]
+          }
+        }
+      }
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "strips: $moved clock buffers moved into the spine"
+}
+
 # ----------------------------------------------------------------------------
 # Stations' clocks from measurement
 # ----------------------------------------------------------------------------
@@ -166,14 +217,21 @@ set spare_cells [flow_env FLOW_SPARES 0]
 # each corner in a session of its own, with no cell and with each candidate
 # ahead of the leaf, and keeps the choice whose worst corner lies nearest
 # the middle. A candidate whose slew at the stations' clock pins exceeds
-# station_clock_max_slew at any corner is passed over.
+# station_clock_max_slew at any corner is passed over. The leaves of row 3
+# came some 60 ps early at slow, beyond HB2xp67's delay, so the slower delay
+# cells are candidates too, and on a leaf shared with other registers, where
+# the cell drives the stations' pins, a delay cell ahead of a buffer.
 set station_clock_cells    {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-                            HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+                            HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+                            HB4xp67_ASAP7_75t_R}
 set station_clock_corners  {slow typical fast}
+set station_pair_buffer    BUFx4_ASAP7_75t_R
+set station_pair_delays    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set station_clock_max_slew 60.0
 
 proc station_clocks_tuned {} {
   global station_clock_cells station_clock_corners station_clock_max_slew report_dir flow_root
+  global station_pair_buffer station_pair_delays
   set tree_db [file join $report_dir station_tree.odb]
   write_db $tree_db
   foreach corner $station_clock_corners {
@@ -183,6 +241,8 @@ proc station_clocks_tuned {} {
     set saved_out            $::env(FLOW_OUT)
     set ::env(FLOW_OUT)      $csv
     set ::env(STATION_CELLS) $station_clock_cells
+    set ::env(STATION_PAIR_BUFFER) $station_pair_buffer
+    set ::env(STATION_PAIR_DELAYS) $station_pair_delays
     exec [info nameofexecutable] -no_init -threads 4 -exit \
       [file join $flow_root flow rona_mxq station_measure.tcl] > [file join $report_dir station_measure_$corner.log] 2>@1
     set ::env(FLOW_OUT) $saved_out
@@ -203,10 +263,14 @@ proc station_clocks_tuned {} {
   set delayed {}
   set counts [dict create]
   dict for {name leaf} [station_leaves] {
-    lassign $leaf loads rows
+    lassign $leaf loads rows mixed
     set best none
     set best_worst 1e30
-    foreach cell [concat none $station_clock_cells] {
+    set choices [concat none $station_clock_cells]
+    if {$mixed} {
+      lappend choices {*}[lmap delay $station_pair_delays {string cat $delay + $station_pair_buffer}]
+    }
+    foreach cell $choices {
       set worst 0.0
       set usable 1
       foreach corner $station_clock_corners {
@@ -232,7 +296,14 @@ proc station_clocks_tuned {} {
     lappend fields [format %.2f $best_worst]
     puts $table [join $fields ,]
     dict incr counts $best
-    if {$best ne "none"} {
+    if {[string match *+* $best]} {
+      lassign [split $best +] delay buffer
+      set driver [insert_buffer -buffer_cell $buffer -load_pins $loads \
+                    -buffer_name station_clock_delay -net_name station_clock_delay]
+      lappend delayed $driver [insert_buffer -buffer_cell $delay \
+                                 -load_pins [get_pins -of_objects $driver -filter "direction == input"] \
+                                 -buffer_name station_clock_delay -net_name station_clock_delay]
+    } elseif {$best ne "none"} {
       lappend delayed [insert_buffer -buffer_cell $best -load_pins $loads \
                          -buffer_name station_clock_delay -net_name station_clock_delay]
     }

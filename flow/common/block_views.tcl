@@ -55,13 +55,21 @@ if {$corner eq "slow"} {
 if {[info exists slice_clock_report] && $slice_clock_report} {
   set data_inputs  [get_ports {rst_n in_valid in_type in_data rd_adv}]
   set data_outputs [get_ports {rd_free row_valid row_field row_scale col_valid col_field col_scale}]
-  set port_cells [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
-                    [get_fanin -to $data_outputs -startpoints_only -only_cells]]
+  set input_cells  [get_fanout -from $data_inputs -endpoints_only -only_cells]
+  set output_cells [get_fanin -to $data_outputs -startpoints_only -only_cells]
   set port_names {}
-  foreach cell $port_cells {
-    if {[get_full_name $cell] ne ""} {
-      dict set port_names [get_full_name $cell] 1
+  foreach side {input output} {
+    set side_names($side) {}
+    foreach cell [set ${side}_cells] {
+      if {[get_full_name $cell] ne ""} {
+        dict set port_names [get_full_name $cell] 1
+        dict set side_names($side) [get_full_name $cell] 1
+      }
     }
+    set side_sum($side) 0.0
+    set side_count($side) 0
+    set side_min($side) 1e30
+    set side_max($side) -1e30
   }
   set port_min 1e30
   set port_max -1e30
@@ -78,6 +86,14 @@ if {[info exists slice_clock_report] && $slice_clock_report} {
     set tree_max [expr {max($tree_max, $late)}]
     set tree_sum [expr {$tree_sum + ($early + $late) / 2.0}]
     incr sink_count
+    foreach side {input output} {
+      if {[dict exists $side_names($side) [get_full_name [get_property $pin instance]]]} {
+        set side_min($side) [expr {min($side_min($side), $early)}]
+        set side_max($side) [expr {max($side_max($side), $late)}]
+        set side_sum($side) [expr {$side_sum($side) + ($early + $late) / 2.0}]
+        incr side_count($side)
+      }
+    }
     if {[dict exists $port_names [get_full_name [get_property $pin instance]]]} {
       set port_min [expr {min($port_min, $early)}]
       set port_max [expr {max($port_max, $late)}]
@@ -98,6 +114,12 @@ if {[info exists slice_clock_report] && $slice_clock_report} {
   puts $stream [format "%-20s %6s %8s %8s %8s" sinks count min max mean]
   puts $stream [format "%-20s %6d %8.1f %8.1f %8.1f" "port registers" $port_count $port_min $port_max $port_mean]
   puts $stream [format "%-20s %6d %8.1f %8.1f %8.1f" "whole tree" $sink_count $tree_min $tree_max $tree_mean]
+  foreach side {input output} {
+    if {$side_count($side) > 0} {
+      puts $stream [format "%-20s %6d %8.1f %8.1f %8.1f" "$side registers" $side_count($side) \
+                      $side_min($side) $side_max($side) [expr {$side_sum($side) / $side_count($side)}]]
+    }
+  }
   close $stream
   puts [format "clock %s: port registers %.1f to %.1f ps, mean %.1f (%d); whole tree %.1f to %.1f ps, mean %.1f (%d)" \
           $corner $port_min $port_max $port_mean $port_count $tree_min $tree_max $tree_mean $sink_count]

@@ -4,7 +4,8 @@
 
 set station_pattern {^u_(dn|up)_station([0-9]+)[./]}
 
-# Leaf nets that clock station registers: name -> {loads rows mixed}. A delay
+# Leaf nets that clock station registers: name -> {loads rows mixed pins
+# sides}, sides dn or up. A delay
 # cell ahead of a leaf's driver takes the driver's inputs as its loads; on a
 # leaf that also clocks other registers it drives the stations' pins alone.
 proc station_leaves {} {
@@ -23,10 +24,12 @@ proc station_leaves {} {
     set station_loads {}
     set other_loads 0
     set rows {}
+    set sides {}
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       if {[regexp $station_pattern [get_full_name $load] -> side row]} {
         lappend station_loads $load
         lappend rows $row
+        lappend sides $side
       } else {
         incr other_loads
       }
@@ -40,7 +43,7 @@ proc station_leaves {} {
       set loads $station_loads
       set mixed 1
     }
-    dict set result $name [list $loads [lsort -unique $rows] $mixed $station_loads]
+    dict set result $name [list $loads [lsort -unique $rows] $mixed $station_loads [lsort -unique $sides]]
   }
   return $result
 }
