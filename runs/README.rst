@@ -63,6 +63,12 @@ r14k  ``97c6fc3``  mxq_slice  2.0, sign-off PASS (record)     +31.8   0       +1
 r14k  ``97c6fc3``  rona_mxq   2.0, sign-off, routing stopped  +51.8   0       +10.1  0         0    100,576
 r15   ``3eb4ee7``  mxq_slice  release 2.0, sign-off PASS      +31.8   0       +10.8  n/a       0    8,596
 r15   ``3eb4ee7``  rona_mxq   release 2.0, sign-off PASS      +51.8   0       +10.1  0         0    100,576
+r16c  ``942b26d``  mxq_slice  2.1, spares, finish            +14.4   0       +9.9   n/a       0    8,596
+r16e  ``942b26d``  rona_mxq   2.1, spares, reach fails        +57.4   0       +12.4  0         0    100,576
+r16i  ``8476fb2``  mxq_slice  2.1, sign-off PASS              +33.5   0       +10.8  n/a       0    8,596
+r16i  ``8476fb2``  rona_mxq   2.1, sign-off PASS              +29.3   0       +11.7  0         0    100,576
+r16l  ``b10a908``  mxq_slice  2.1, sign-off PASS              +24.6   0       +9.6   n/a       0    8,596
+r16l  ``b10a908``  rona_mxq   2.1, sign-off, IR fails         +34.6   0       +7.2   0         0    100,576
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
@@ -116,3 +122,12 @@ The records are the files below.
   hand-off.
 * ``checksums_1_0_1_1.csv`` lists the checksums of 1.0's and 1.1's results,
   written by ``make checksums``, against which ``make signoff`` compares.
+* ``r16_spare_trials.rst`` records the trials of release 2.1, the grade with
+  spare cells: the clusters' lattice and reach, the rows of the top, the
+  spare flops' clocks, the stations' tuning, and the sign-off misses and
+  their fixes.
+* ``r17_drill.rst`` records the metal-only drill on 2.1's routed slice.
+* ``checksums_1_0_to_2_0.csv`` lists the checksums of 1.0's, 1.1's and 2.0's
+  results from the build of run r15, against which ``make signoff`` now
+  compares.
+
