@@ -63,7 +63,7 @@ r14k  ``97c6fc3``  mxq_slice  2.0, sign-off PASS (record)     +31.8   0       +1
 r14k  ``97c6fc3``  rona_mxq   2.0, sign-off, routing stopped  +51.8   0       +10.1  0         0    100,576
 r15   ``3eb4ee7``  mxq_slice  release 2.0, sign-off PASS      +31.8   0       +10.8  n/a       0    8,596
 r15   ``3eb4ee7``  rona_mxq   release 2.0, sign-off PASS      +51.8   0       +10.1  0         0    100,576
-r16c  ``942b26d``  mxq_slice  2.1, spares, finish            +14.4   0       +9.9   n/a       0    8,596
+r16c  ``942b26d``  mxq_slice  2.1, spares, finish             +14.4   0       +9.9   n/a       0    8,596
 r16e  ``942b26d``  rona_mxq   2.1, spares, reach fails        +57.4   0       +12.4  0         0    100,576
 r16i  ``8476fb2``  mxq_slice  2.1, sign-off PASS              +33.5   0       +10.8  n/a       0    8,596
 r16i  ``8476fb2``  rona_mxq   2.1, sign-off PASS              +29.3   0       +11.7  0         0    100,576
