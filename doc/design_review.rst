@@ -15,7 +15,9 @@ made as a functional ECO on the routed layouts of release 1.0. Rows G-1 and
 G-2 come from the review of the plan of release 2.0, the 1,200 MHz grade;
 its three smaller corrections (the starting utilization, the second path
 family, the hold cells) are in the Rona-MXQ 1,200 MHz grade, sections 2, 7
-and 7.2. Each row gives the failing case, its severity, the fix or the
+and 7.2. Rows S-1 to S-5 come from the review of the plan of release 2.1,
+the grade laid out again with spare cells (the Rona-MXQ spare cells). Each
+row gives the failing case, its severity, the fix or the
 reason for none, the test or run that covers it, and its state. Sections named
 in the table are those of the Rona-MXQ specification and the Rona-MXQ
 interface document.
@@ -311,4 +313,72 @@ interface document.
        at slow, over the 83.3 ps of the rule, so no second station and no
        patch of the grade (r14d); the release run's hops are in the grade's
        bus plan (r15)
+   * - S-1
+     - Spare flops with tied clocks are unclocked registers to the timer, a
+       tie cell included, so every spare flop of both levels (eight times
+       over in flat timing) fails sign-off's constrained check, and listing
+       them leaves the verdict open, which the release bars refuse.
+     - high
+     - Spares are placed after global placement of a new layout of the
+       grade, and the spare flops hang on the free-running tree, on leaves
+       that clock no port register (Rona-MXQ spare cells, section 4).
+     - SIGNOFF PASS of both levels of 2.1 under ``--release`` with no spare
+       item listed; the spare check's rule that every spare flop is on the
+       free-running tree
+     - open: both levels passed sign-off with no spare entry on earlier
+       layouts (r16i, r16l slice), and the spare check passes at both levels
+       (r16, r17); the release run r18 ran no sign-off
+   * - S-2
+     - Spares routed into 2.0's routed layout move neighbours and clock
+       trunks, and 2.0 keeps 25.6 of the 30 ps between stations and
+       slices; with the tree frozen nothing is left to tune.
+     - high
+     - 2.1 is a new layout. After the top's tree each station leaf is
+       measured at each corner against the middle of its slices'
+       port-register band and takes the delay cell, or none, that brings it
+       nearest (section 5 of the spare cells).
+     - the check between levels and flat timing of 2.1; the per-leaf table
+       in run record r18
+     - open: the tuning holds each leaf near its band at the tree, but the
+       repair and routing after it move the leaves again; flat timing gave
+       28.8 ps (r16l) and then 30.5 to 34.0 ps on later layouts (r16n, r16o,
+       r17), over the 30 ps
+   * - S-3
+     - The plan's spare flop had no scan pins, so a configuration-bit fix
+       would leave a non-scan register in a full-scan block, and no spare
+       could fix hold on a new hop.
+     - high
+     - The spare flops are ``SDFHx1`` RVT with scan enable and scan input
+       tied, and every cluster holds ``HB1xp67`` delay cells.
+     - the spare check's count by kind; the drill's re-stitched chain
+       through the shift check and the new hops' hold at the fast corner
+     - closed: every cluster holds every kind (r16, r17); the drill's clone
+       joined its chain, the shift check passed through all 36 chains and
+       the new hops kept at least +22 ps of hold at fast (r17)
+   * - S-4
+     - 408 of the top's cells lie outside the spine, 271 in the west strip
+       and the channels' west ends, 75 to 85 um from the nearest spine
+       cluster against the 40 um reach.
+     - medium
+     - Small clusters stand in the west strip, the north and south strips
+       and along the channels, and the plan covers every row of the top,
+       not only the cells placed so far.
+     - the spare check's largest distance over every cell of the top
+     - closed: a trial planned on the placed cells left 19 repair buffers
+       beyond 40 um (r16e); with every row covered the top's largest
+       distance was 36.5 um of 40 (r16)
+   * - S-5
+     - Two inverters inserted as a buffer pass the base-layer and
+       equivalence checks by construction, and exercise none of what a
+       configuration-bit fix needs.
+     - medium
+     - The drill clones a configuration register into a spare flop on the
+       register's leaf, moves half its fanout to the clone and stitches the
+       clone into its chain, routing only the changed nets.
+     - the drill's run record and sign-off lines (frozen on base layers,
+       equivalence, routing, slack at both corners), shift, hold of the new
+       hops, flat timing and the check between levels
+     - closed: run r17 passed frozen (base layers, pins, outline), equivalence,
+       routing, slack, held wiring, shift and views; its flat timing shows
+       2.1's miss of S-2
 
