@@ -130,4 +130,6 @@ The records are the files below.
 * ``checksums_1_0_to_2_0.csv`` lists the checksums of 1.0's, 1.1's and 2.0's
   results from the build of run r15, against which ``make signoff`` now
   compares.
+* ``r18_release_2_1.rst`` records the release run of 2.1, which stopped
+  before sign-off.
 
