@@ -104,9 +104,10 @@ endef
 KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))$(if $(FLOW_SPARES), spares)
 
 # The top repairs its last limit and slack misses on the routed database
-# before the fill.
+# before the fill. Release 2.1's top first tunes the stations' clocks again
+# on the routed database (tune).
 stages_slice := floorplan place cts route finish
-stages_top   := floorplan place cts route eco finish
+stages_top   := floorplan place cts route $(if $(FLOW_SPARES),tune) eco finish
 
 level_slice := mxq_slice
 level_top   := rona_mxq
@@ -120,9 +121,13 @@ result = $(BUILD)/$(1)/$(2)/$(1).$(if $(filter synth,$(2)),v,odb)
 # Scripts of other stages are left out, so that an edit reruns its own stage
 # and those after it.
 flow_files   = $(sort $(shell find flow -type f 2>/dev/null))
-stage_files  = $(foreach level,mxq_slice rona_mxq,$(foreach stage,$(sort $(stages_slice) $(stages_top)),flow/$(level)/$(stage).tcl))
+stage_files  = $(foreach level,mxq_slice rona_mxq,$(foreach stage,$(sort $(stages_slice) $(stages_top) tune),flow/$(level)/$(stage).tcl))
 grade_files  = $(filter-out flow/grade_$(FLOW_GRADE).tcl,$(wildcard flow/grade_*.tcl))
 shared_files = $(filter-out $(stage_files) $(grade_files),$(flow_files))
+
+# A level's stages read none of the other level's scripts.
+other_level_mxq_slice := rona_mxq
+other_level_rona_mxq  := mxq_slice
 
 # The top's layout reads the slice's abstract and views.
 block_views_rona_mxq = $(sort $(wildcard $(BUILD)/mxq_slice/views/*.lef $(BUILD)/mxq_slice/views/*.lib \
@@ -134,8 +139,9 @@ synth_inputs = $(RTL_FILES) constraints/$(1)$(grade_suffix).func.sdc tools/synth
 # $(1) level, $(2) stage, $(3) previous stage
 level_sdc    = $(if $(FLOW_GRADE),constraints/$(1)$(grade_suffix).func.sdc constraints/$(1).shift.sdc, \
                  $(sort $(wildcard constraints/$(1).*.sdc)))
-stage_inputs = $(call result,$(1),$(3)) flow/$(1)/$(2).tcl $(shared_files) \
+stage_inputs = $(call result,$(1),$(3)) flow/$(1)/$(2).tcl $(filter-out flow/$(other_level_$(1))/%,$(shared_files)) \
                $(call level_sdc,$(1)) tools/tools.mk $(block_views_$(1)) \
+               $(if $(filter tune,$(2)),$(BUILD)/mxq_slice/finish/mxq_slice.v $(BUILD)/mxq_slice/finish/mxq_slice.spef) \
                $(if $(and $(FLOW_PINS_BUILD),$(filter floorplan,$(2))),$(FLOW_PINS_BUILD)/$(1)/floorplan/$(1).def)
 
 # ============================================================================
@@ -167,7 +173,8 @@ previous_floorplan := synth
 previous_place     := floorplan
 previous_cts       := place
 previous_route     := cts
-previous_eco       := route
+previous_tune      := route
+previous_eco       := $(if $(FLOW_SPARES),tune,route)
 previous_finish    := route
 
 # The top's fill reads the ECO's database.
@@ -668,6 +675,38 @@ station-table:
 	@test -n "$(SPARE_RECORD)" -a -n "$(SPARE_DOC_RUN)" || { echo "station-table: SPARE_RECORD and SPARE_DOC_RUN must be set"; exit 1; }
 	@$(PYTHON) scripts/station_table.py --csv $(spare_top)/cts/station_clocks.csv --out $(SPARE_RECORD) \
 	  --label "$(SPARE_DOC_RUN)"
+
+# The stations' clock leaves by stage: each stage's database of 2.1's top at
+# each corner, in a session of its own (flow/rona_mxq/station_report.tcl),
+# and the flat check's station pairs, in one table (scripts/station_stages.py).
+# STATION_STAGES lists label:database:parasitics, parasitics being placement,
+# global_route, extract or a SPEF file in the top's build folder.
+STATION_STAGES_DIR ?= $(SPARE_BUILD)/checks/station_stages
+STATION_STAGES ?= tuned:cts/station_tuned.odb:placement cts:cts/rona_mxq.odb:placement \
+                  global:route/rona_mxq_global.odb:global_route route:route/rona_mxq.odb:extract \
+                  tune:tune/rona_mxq.odb:tune/rona_mxq.spef eco:eco/rona_mxq.odb:eco/rona_mxq.spef \
+                  finish:finish/rona_mxq.odb:finish/rona_mxq.spef
+
+.PHONY: station-stages
+station-stages:
+	@$(MAKE) --no-print-directory check-clocks $(spare_check_vars) || true
+	@mkdir -p $(STATION_STAGES_DIR)
+	@$(MAKE) --no-print-directory -j 4 THREADS=2 STATION_STAGES='$(STATION_STAGES)' $(foreach entry,$(STATION_STAGES),$(foreach corner,slow typical fast, \
+	  $(STATION_STAGES_DIR)/$(word 1,$(subst :, ,$(entry)))_$(corner).csv))
+	@$(PYTHON) scripts/station_stages.py --dir $(STATION_STAGES_DIR) --flat $(SPARE_BUILD)/checks/flat \
+	  $(foreach entry,$(STATION_STAGES),--stage $(word 1,$(subst :, ,$(entry)))) \
+	  --corner slow --corner typical --corner fast \
+	  --out $(STATION_STAGES_DIR)/station_stages.csv --summary $(STATION_STAGES_DIR)/summary.txt
+
+$(STATION_STAGES_DIR)/%.csv:
+	@stage=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	entry=$$(echo "$(STATION_STAGES)" | tr ' ' '\n' | grep "^$$stage:"); \
+	db=$$(echo $$entry | cut -d: -f2); rc=$$(echo $$entry | cut -d: -f3); \
+	case $$rc in placement|global_route|extract) ;; *) rc=$(abspath $(spare_top))/$$rc;; esac; \
+	FLOW_BUILD=$(abspath $(SPARE_BUILD)) FLOW_CORNERS=$$corner FLOW_IN=$(abspath $(spare_top))/$$db \
+	  FLOW_OUT=$(abspath $@) STATION_PARASITICS=$$rc FLOW_GRADE=$(GRADE_ID) FLOW_SPARES=1 \
+	  $(call flow_script_cmd,flow/rona_mxq/station_report.tcl,$(@:.csv=.log)) \
+	  || { echo "station report $*: failed, see $(@:.csv=.log)"; exit 1; }
 
 # ============================================================================
 # Sign-off

@@ -313,5 +313,9 @@ proc station_clocks_tuned {} {
     set_dont_touch $delayed
   }
   puts "stations' clocks: [dict size [station_leaves]] leaves, cells chosen: $counts"
+
+  # The database right after the tuning, before repair and legalization,
+  # for the stations' table by stage (flow/rona_mxq/station_report.tcl)
+  write_db [file join $report_dir station_tuned.odb]
 }
 

@@ -30,7 +30,7 @@ set platform  [setting PLATFORM_DIR [file join [setting FLOW_HOME] platforms asa
 set slices    {0 1 2 3 4 5 6 7}
 
 file mkdir $out_dir
-foreach name {done summary.csv segments.csv budgets.csv clocks.csv pairs.csv} {
+foreach name {done summary.csv segments.csv budgets.csv clocks.csv pairs.csv station_pairs.csv} {
   file delete [file join $out_dir $name]
 }
 
@@ -315,8 +315,13 @@ proc clock_pin_of {pin} {
   return ""
 }
 
+# Every pair goes to station_pairs.csv too, with the station's register and
+# its latency and the slice's register and its latency, for the stations'
+# clock table of each leaf.
 set stream [open [file join $out_dir pairs.csv] w]
 puts $stream "mode,corner,slice,direction,pairs,station_minus_slice_min_ns,station_minus_slice_max_ns"
+set pair_stream [open [file join $out_dir station_pairs.csv] w]
+puts $pair_stream "mode,corner,slice,direction,station_clock_pin,slice_clock_pin,station_ns,slice_ns"
 foreach slice $slices {
   foreach direction {down up} {
     if {$direction eq "down"} {
@@ -335,9 +340,15 @@ foreach slice $slices {
       }
       if {$direction eq "down"} {
         lappend differences [expr {$register_latency($start) - $register_latency($end)}]
+        set station_pin $start
+        set slice_pin   $end
       } else {
         lappend differences [expr {$register_latency($end) - $register_latency($start)}]
+        set station_pin $end
+        set slice_pin   $start
       }
+      puts $pair_stream [join [list $mode $corner $slice $direction $station_pin $slice_pin \
+                                 [ns $register_latency($station_pin)] [ns $register_latency($slice_pin)]] ,]
     }
     if {[llength $differences] == 0} {
       puts $stream [join [list $mode $corner $slice $direction 0 none none] ,]
@@ -349,6 +360,7 @@ foreach slice $slices {
   }
 }
 close $stream
+close $pair_stream
 
 # ============================================================================
 # Slice port budgets

@@ -46,6 +46,12 @@ if {$overflow > 0} {
   error "global route leaves $overflow gcell edges over capacity (congestion.rpt)"
 }
 
+# Release 2.1 keeps the globally routed database for the stations' table by
+# stage.
+if {[info exists spare_cells] && $spare_cells} {
+  write_db [file rootname $flow_out]_global.odb
+}
+
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc [file join $report_dir route_drc.rpt] -verbose 0
 
