@@ -690,7 +690,7 @@ STATION_STAGES ?= tuned:cts/station_tuned.odb:placement cts:cts/rona_mxq.odb:pla
 .PHONY: station-stages
 station-stages:
 	@$(MAKE) --no-print-directory check-clocks $(spare_check_vars) || true
-	@mkdir -p $(STATION_STAGES_DIR)
+	@rm -rf $(STATION_STAGES_DIR); mkdir -p $(STATION_STAGES_DIR)
 	@$(MAKE) --no-print-directory -j 4 THREADS=2 STATION_STAGES='$(STATION_STAGES)' $(foreach entry,$(STATION_STAGES),$(foreach corner,slow typical fast, \
 	  $(STATION_STAGES_DIR)/$(word 1,$(subst :, ,$(entry)))_$(corner).csv))
 	@$(PYTHON) scripts/station_stages.py --dir $(STATION_STAGES_DIR) --flat $(SPARE_BUILD)/checks/flat \

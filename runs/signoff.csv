@@ -27,6 +27,20 @@ mxq_slice_1200,setup_slack_ns,0.031763
 mxq_slice_1200,synth_cells,22095
 mxq_slice_1200,timed_endpoints,22116
 mxq_slice_1200,wire_length_um,147284
+mxq_slice_1200sp,bench_cycles,2097
+mxq_slice_1200sp,bench_input_rate_pct,96.17
+mxq_slice_1200sp,cell_area_um2,3976.14
+mxq_slice_1200sp,core_area_um2,8196.53
+mxq_slice_1200sp,die_area_um2,8595.9
+mxq_slice_1200sp,excepted_endpoints,0
+mxq_slice_1200sp,exceptions,3
+mxq_slice_1200sp,hold_slack_ns,0.0096
+mxq_slice_1200sp,period_ns,0.833
+mxq_slice_1200sp,power_mw,41.7411
+mxq_slice_1200sp,setup_slack_ns,0.024563
+mxq_slice_1200sp,synth_cells,22095
+mxq_slice_1200sp,timed_endpoints,22116
+mxq_slice_1200sp,wire_length_um,148771
 mxq_slice_eco1,bench_cycles,2097
 mxq_slice_eco1,bench_input_rate_pct,96.17
 mxq_slice_eco1,cell_area_um2,3963.18
@@ -71,6 +85,20 @@ rona_mxq_1200,setup_slack_ns,0.051753
 rona_mxq_1200,synth_cells,9024
 rona_mxq_1200,timed_endpoints,22512
 rona_mxq_1200,wire_length_um,637065
+rona_mxq_1200sp,bench_cycles,2097
+rona_mxq_1200sp,bench_input_rate_pct,96.17
+rona_mxq_1200sp,cell_area_um2,3227.24
+rona_mxq_1200sp,core_area_um2,99132.6
+rona_mxq_1200sp,die_area_um2,100576
+rona_mxq_1200sp,excepted_endpoints,0
+rona_mxq_1200sp,exceptions,2
+rona_mxq_1200sp,hold_slack_ns,0.004402
+rona_mxq_1200sp,period_ns,0.833
+rona_mxq_1200sp,power_mw,363.081
+rona_mxq_1200sp,setup_slack_ns,0.055371
+rona_mxq_1200sp,synth_cells,9024
+rona_mxq_1200sp,timed_endpoints,22512
+rona_mxq_1200sp,wire_length_um,644144
 rona_mxq_eco1,bench_cycles,2097
 rona_mxq_eco1,bench_input_rate_pct,96.17
 rona_mxq_eco1,cell_area_um2,3225.62
