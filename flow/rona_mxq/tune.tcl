@@ -589,6 +589,87 @@ for {set pass 1} {1} {incr pass} {
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc [file join $report_dir tune_drc.rpt] -verbose 0
 }
+# ----------------------------------------------------------------------------
+# Hold after the tuning
+# ----------------------------------------------------------------------------
+
+# A port register whose clock came later lost hold from its neighbour: the
+# first tuned top missed hold at the fast corner by 0.45 ps at sign-off
+# (u_out_row.valid_q to u_out_row.data_q[212], the scan input), where the
+# flow read +0.6 ps, and the ECO stage repairs at slow alone. Every endpoint
+# within tune_hold_margin of a hold miss at either corner of this session
+# takes one delay cell ahead of it, beside it, when its setup slack at slow
+# keeps tune_hold_setup after that; the cells are legalized and their nets
+# routed as above.
+set tune_hold_margin 3.0
+set tune_hold_setup  60.0
+set tune_hold_cell   HB1xp67_ASAP7_75t_R
+flow_extract
+set early [find_timing_paths -path_delay min -slack_max $tune_hold_margin -group_path_count 100000 \
+             -endpoint_path_count 1]
+array unset changed
+array set changed {}
+set held 0
+if {[llength $early]} {
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+  foreach path $early {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+      puts $log [format "hold: %s %.1f ps left, a port" [get_full_name $endpoint] [get_property $path slack]]
+      continue
+    }
+    set late [find_timing_paths -path_delay max -to $endpoint -group_path_count 1]
+    set setup [expr {[llength $late] ? [get_property [lindex $late 0] slack] : 1e30}]
+    if {$setup < $tune_hold_setup} {
+      puts $log [format "hold: %s %.1f ps left, setup slack %.1f ps" [get_full_name $endpoint] \
+                   [get_property $path slack] $setup]
+      continue
+    }
+    set name [get_full_name $endpoint]
+    lassign [[$block findITerm $name] getAvgXY] found x y
+    set units [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell $tune_hold_cell -load_pins [list $endpoint] \
+                  -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                  -buffer_name tune_hold -net_name tune_hold]
+    set changed([[$block findInst [get_full_name $buffer]] getName]) 1
+    incr held
+    puts $log [format "hold: %s %.1f ps, setup %.1f ps: %s %s" $name [get_property $path slack] $setup \
+                 [get_full_name $buffer] $tune_hold_cell]
+  }
+  set_dont_use $hold_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists changed([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [array names changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set rerouted([$net getName]) hold
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc [file join $report_dir tune_drc.rpt] -verbose 0
+  flow_extract
+}
+puts $log "hold: $held delay cells ahead of endpoints within $tune_hold_margin ps of a miss"
+incr changed_total $held
+
 check_placement -verbose
 puts $log "cells changed $changed_total, nets rerouted [array size rerouted]"
 close $log
