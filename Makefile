@@ -653,7 +653,7 @@ SPARE_DOC_RUN ?=
 SPARE_RECORD  ?=
 SPARE_MAPS    ?= runs/pictures
 
-.PHONY: spare-tables spare-maps station-table
+.PHONY: spare-tables spare-maps station-table tune-picture
 
 spare-tables:
 	@test -n "$(SPARE_DOC_RUN)" || { echo "spare-tables: SPARE_DOC_RUN must name the run"; exit 1; }
@@ -670,6 +670,14 @@ spare-maps:
 	@$(KLAYOUT_PYTHON) scripts/spare_map.py --def $(spare_top)/finish/rona_mxq.def \
 	  $(foreach lef,$(CHECK_LEFS) $(spare_slice)/views/mxq_slice.lef,--lef $(lef)) \
 	  --out $(SPARE_MAPS)/spares_rona_mxq.png --width 600
+
+# The cells that the tune stage of 2.1's top added (red) or swapped
+# (orange) over the routed top, for run record r19
+tune-picture:
+	@$(KLAYOUT_PYTHON) scripts/eco_picture.py --start $(spare_top)/route/rona_mxq.def \
+	  --def $(spare_top)/tune/rona_mxq.def \
+	  $(foreach lef,$(CHECK_LEFS) $(spare_slice)/views/mxq_slice.lef,--lef $(lef)) \
+	  --out runs/pictures/rona_mxq_1200sp_tune.png --width 600 --mark-um 2
 
 station-table:
 	@test -n "$(SPARE_RECORD)" -a -n "$(SPARE_DOC_RUN)" || { echo "station-table: SPARE_RECORD and SPARE_DOC_RUN must be set"; exit 1; }

@@ -132,8 +132,11 @@ lane's shift path (``in_scale_q[0]`` to ``l1_shift[0]``): sign-off gave
 +15.9 ps, against +33.5 ps in r16i. So from r16l only the top builds its
 tree without the spare flops, and the slice's tree takes them as sinks.
 
-The per-leaf tuning of r16l, measured at the tree, is in record r18, which
-builds the same layout. After the tree's repair and routing the stations
+The per-leaf tuning of r16l was measured at the tree only; no record holds
+it (record r18 ran no sign-off and gives no per-leaf table). Record r19
+gives the per-leaf table by stage for the flow of r18, from the tuning to
+flat timing, and the tuning on the routed top that followed. After the
+tree's repair and routing the stations
 spread again by up to 33 ps within one station at slow, and flat timing
 gave 28.8 ps between stations and their slices' registers, within the 30 ps
 of the specification but thinner than 2.0's 25.6 ps.

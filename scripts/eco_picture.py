@@ -4,8 +4,8 @@
 # ============================================================================
 
 # Draws every placed cell of the ECO's DEF as a box: cells that the start DEF
-# also has in grey, new cells in red, the register files in blue and fillers
-# left out. Needs KLayout's Python module.
+# also has in grey, new cells in red, cells whose master changed in orange,
+# the register files in blue and fillers left out. Needs KLayout's Python module.
 
 import argparse
 import re
@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--lef", type=Path, action="append", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark-um", type=float, default=0.0,
+                        help="draw new and resized cells this much larger on each side, to see them")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -61,10 +63,10 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("eco")
-    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(["die", "start", "new", "memory"], 1)}
+    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(["die", "start", "new", "resized", "memory"], 1)}
     x0, y0, x1, y1 = die(args.layout)
     top.shapes(layers["die"]).insert(db.Box(x0, y0, x1, y1))
-    counts = {"start": 0, "new": 0, "memory": 0}
+    counts = {"start": 0, "new": 0, "resized": 0, "memory": 0}
     for name, (master, x, y) in after.items():
         if master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
@@ -72,8 +74,12 @@ def main():
             sys.exit(f"PICTURE FAIL: no LEF size for {master}")
         width, height = sizes[master]
         kind = "memory" if master.startswith("fakeregfile") else "start" if name in before else "new"
+        if kind == "start" and before[name][0] != master:
+            kind = "resized"
         counts[kind] += 1
-        top.shapes(layers[kind]).insert(db.Box(x, y, x + round(width * 1000), y + round(height * 1000)))
+        mark = round(args.mark_um * 1000) if kind in ("new", "resized") else 0
+        top.shapes(layers[kind]).insert(db.Box(x - mark, y - mark, x + round(width * 1000) + mark,
+                                               y + round(height * 1000) + mark))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -81,7 +87,7 @@ def main():
     index = view.create_layout(True)
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell_name = "eco"
-    colours = {"die": 0x000000, "start": 0xb0b0b0, "new": 0xd01010, "memory": 0x3060c0}
+    colours = {"die": 0x000000, "start": 0xb0b0b0, "memory": 0x3060c0, "resized": 0xf08000, "new": 0xd01010}
     for kind, colour in colours.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{list(layers).index(kind) + 1}/0@{index + 1}"
@@ -93,7 +99,7 @@ def main():
     view.zoom_fit()
     height = round(args.width * (y1 - y0) / (x1 - x0))
     view.save_image(str(args.out), args.width, height)
-    print(f"PICTURE DONE: {counts['start']} start cells, {counts['new']} new cells, "
+    print(f"PICTURE DONE: {counts['start']} start cells, {counts['new']} new cells, {counts['resized']} resized, "
           f"{counts['memory']} register files, {args.out}")
 
 
