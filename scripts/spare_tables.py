@@ -67,7 +67,7 @@ def read_report(path):
         report = json.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
         raise ReadError(f"can't read {path}: {error}")
-    if report.get("verdict") != "pass":
+    if str(report.get("verdict", "")).lower() != "pass":
         raise ReadError(f"{path} is no passing sign-off (verdict {report.get('verdict')})")
     return report["figures"]
 
@@ -139,12 +139,14 @@ def compare_table(spares, reports, builds, run):
         add(f"setup slack, {title}, ps", f"setup_slack_func_{corner}_ns", 1000.0, "ps")
     for corner, title in CORNERS:
         add(f"hold slack, {title}, ps", f"hold_slack_func_{corner}_ns", 1000.0, "ps")
+    floorplan_pattern = r'^utilization ([0-9.]+) %'
+    placed_pattern = r'DPL-0009\] Utilization: ([0-9.]+)%'
     rows.append(["utilization at the floorplan, %", "mxq_slice",
-                 *(f"{log_figure(builds[release], 'mxq_slice', 'floorplan', r'^utilization ([0-9.]+) %'):.1f}"
+                 *("%.1f" % log_figure(builds[release], 'mxq_slice', 'floorplan', floorplan_pattern)
                    for release in ("2.0", "2.1"))])
     for level in LEVELS:
         rows.append(["utilization placed, %", level,
-                     *(f"{log_figure(builds[release], level, 'place', r'DPL-0009\] Utilization: ([0-9.]+)%'):.1f}"
+                     *("%.1f" % log_figure(builds[release], level, 'place', placed_pattern)
                        for release in ("2.0", "2.1"))])
     add("utilization routed, %", "utilisation_pct", 1.0, "%")
     add("power at TT, workload, mW", "power_mw", 1.0, "mW")
