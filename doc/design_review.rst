@@ -16,7 +16,8 @@ G-2 come from the review of the plan of release 2.0, the 1,200 MHz grade;
 its three smaller corrections (the starting utilization, the second path
 family, the hold cells) are in the Rona-MXQ 1,200 MHz grade, sections 2, 7
 and 7.2. Rows S-1 to S-5 come from the review of the plan of release 2.1,
-the grade laid out again with spare cells (the Rona-MXQ spare cells). Each
+the grade laid out again with spare cells (the Rona-MXQ spare cells), and
+rows S-6 and S-7 from its closure. Each
 row gives the failing case, its severity, the fix or the
 reason for none, the test or run that covers it, and its state. Sections named
 in the table are those of the Rona-MXQ specification and the Rona-MXQ
@@ -325,9 +326,9 @@ interface document.
      - SIGNOFF PASS of both levels of 2.1 under ``--release`` with no spare
        item listed; the spare check's rule that every spare flop is on the
        free-running tree
-     - open: both levels passed sign-off with no spare entry on earlier
-       layouts (r16i, r16l slice), and the spare check passes at both levels
-       (r16, r17); the release run r18 ran no sign-off
+     - closed: SIGNOFF PASS of both levels of 2.1 under ``--release`` with
+       no spare entry, and the spare check at both levels, in the release
+       run r20; the release run r18 had run no sign-off (S-7)
    * - S-2
      - Spares routed into 2.0's routed layout move neighbours and clock
        trunks, and 2.0 keeps 25.6 of the 30 ps between stations and
@@ -338,11 +339,11 @@ interface document.
        port-register band and takes the delay cell, or none, that brings it
        nearest (section 5 of the spare cells).
      - the check between levels and flat timing of 2.1; the per-leaf table
-       in run record r18
-     - open: the tuning holds each leaf near its band at the tree, but the
-       repair and routing after it move the leaves again; flat timing gave
-       28.8 ps (r16l) and then 30.5 to 34.0 ps on later layouts (r16n, r16o,
-       r17), over the 30 ps
+       by stage in run record r19 (r18 holds none)
+     - closed: the tuning at the tree alone left 28.8 to 34.0 ps (r16l to
+       r17); with the tune stage on the routed top (S-6) flat timing gives
+       23.3 ps at slow, 15.9 at typical and 16.6 at fast (r19), and the
+       release run r20 passed the check between levels and sign-off
    * - S-3
      - The plan's spare flop had no scan pins, so a configuration-bit fix
        would leave a non-scan register in a full-scan block, and no spare
@@ -381,4 +382,36 @@ interface document.
      - closed: run r17 passed frozen (base layers, pins, outline), equivalence,
        routing, slack, held wiring, shift and views; its flat timing shows
        2.1's miss of S-2
+   * - S-6
+     - The tuning of the stations' leaves right after the top's tree did not
+       hold through routing: flat timing gave 34.0 ps from up station 1 to
+       slice 3 at slow on the layout of ``c8473b1``, against 30 ps.
+     - high
+     - Cause (run r19): the tree's repair and legalization moved no station
+       register by more than 4.1 ps, but the placement and global-route
+       estimates moved stations and slices' registers apart by up to 25 ps
+       against extraction, and the flat check pairs each station register
+       with the slice register across the pin, whose spread behind one leaf
+       reaches 36 ps, where the tuning aims at the mean of the slice's input
+       or output registers. Fix: a tune stage on the routed top, measured
+       with extraction against the flat check's own pairs, in rounds of
+       trial swaps judged on every station register below a cell's driver;
+       it also holds the port registers within sign-off's port skew and
+       repairs hold at both corners after itself.
+     - the per-leaf table by stage before and after (run record r19), the
+       check between levels, sign-off's port skew and slack
+     - closed: 34.0 to 23.3 ps at slow (r19), port skew 38.4 of 41.65 ps,
+       and the release run r20
+   * - S-7
+     - The release run r18 was started with ``--release --record``, which
+       sign-off refuses ("CI and releases compare figures with the record;
+       write it in a run of your own"), so it ran no sign-off, and the record
+       held no figures of 2.1 to compare with.
+     - high
+     - The figures of a new layout are recorded first, with ``--record`` in a
+       development build of the release commit, and committed; the release
+       run then compares with them (integration notes, section 12.5).
+     - the release run's record item
+     - closed: the rows of both levels of 2.1 were recorded in r19 (commit
+       ``4f7afef``), and the release run r20 compared its figures with them
 

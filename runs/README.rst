@@ -69,6 +69,11 @@ r16i  ``8476fb2``  mxq_slice  2.1, sign-off PASS              +33.5   0       +1
 r16i  ``8476fb2``  rona_mxq   2.1, sign-off PASS              +29.3   0       +11.7  0         0    100,576
 r16l  ``b10a908``  mxq_slice  2.1, sign-off PASS              +24.6   0       +9.6   n/a       0    8,596
 r16l  ``b10a908``  rona_mxq   2.1, sign-off, IR fails         +34.6   0       +7.2   0         0    100,576
+r19a  ``c8473b1``  rona_mxq   2.1, flat, clock fails 34.0 ps  +19.5   0       +10.0  0         0    100,576
+r19b  ``5dab05d``  mxq_slice  2.1, sign-off PASS (record)     +24.6   0       +9.6   n/a       0    8,596
+r19b  ``5dab05d``  rona_mxq   2.1, tuned, sign-off PASS (rec) +55.4   0       +4.4   0         0    100,576
+r20   ``5dab05d``  mxq_slice  release 2.1, sign-off PASS      +24.6   0       +9.6   n/a       0    8,596
+r20   ``5dab05d``  rona_mxq   release 2.1, sign-off PASS      +55.4   0       +4.4   0         0    100,576
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
@@ -132,4 +137,9 @@ The records are the files below.
   compares.
 * ``r18_release_2_1.rst`` records the release run of 2.1, which stopped
   before sign-off.
+* ``r19_station_tuning.rst`` records the stations' clock leaves of 2.1's top
+  through the stages, their causes and the tune stage on the routed top,
+  with the per-leaf tables ``r19_station_stages_before.csv`` and
+  ``r19_station_stages.csv`` (written by ``scripts/station_stages.py``).
+* ``r20_release_2_1.rst`` records the release run of 2.1.
 

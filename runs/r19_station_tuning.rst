@@ -9,9 +9,9 @@ Run r19 follows every clock leaf of the stations' registers of release 2.1's
 top through the stages, finds what moves them, and tunes them again on the
 routed top. It ran in the development build of the release flow:
 
-* r19a, commit ``9c316a3`` with the flow of ``c8473b1`` for the top's
-  stages up to detailed routing: the layout of ``c8473b1`` rebuilt byte for
-  byte (the same DEF checksum of the finished top, ``64a35b15...``), with
+* r19a, the layout of ``c8473b1``, rebuilt by the working tree that became
+  commit ``9c316a3`` before its tune stage was added (its measurement
+  scripts only), byte for byte (the same DEF checksum of the finished top, ``64a35b15...``), with
   the databases of two more points kept: right after the tuning at the tree
   and after global routing and its repair. The per-leaf table by stage of
   this layout is ``r19_station_stages_before.csv`` (before the fix).
