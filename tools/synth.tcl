@@ -77,6 +77,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Inferred clock gates of the lower-power grade (CLOCK_GATE_CELL): slice
+# registers that share an enable, in banks of at least CLOCK_GATE_MIN_BITS,
+# lose their recirculating multiplexer to a gate of that cell. The gate's
+# test enable is tied low here and joined to scan_en with the scan flops.
+if {$level eq "mxq_slice" && [info exists ::env(CLOCK_GATE_CELL)] && $::env(CLOCK_GATE_CELL) ne ""} {
+    set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+}
+
 # ============================================================================
 # Synthesis
 # ============================================================================
