@@ -464,6 +464,14 @@ g1200-test-model: g1200-src $(BUILD)/venv/bin/pytest
 g1200-latency: g1200-src
 	BUILD_DIR=$(abspath $(GRADE_BUILD))/latency sh $(GRADE_SRC)/tests/latency/run.sh
 
+# The workload's tiles with a configuration beat of its own seed ahead of
+# every tile, against the input rate limit. REPLAY_ARGS goes to the
+# simulator, such as +rate_limit=96.
+REPLAY_ARGS ?=
+.PHONY: replay-rate
+replay-rate: g1200-src
+	REPLAY_DIR=$(GRADE_BUILD)/checks/replay_rate BENCH_PERIOD_NS=0.833 sh tools/replay_rate.sh $(REPLAY_ARGS)
+
 # ----------------------------------------------------------------------------
 # Path families
 # ----------------------------------------------------------------------------
