@@ -76,8 +76,14 @@ grade_suffix = $(if $(FLOW_GRADE),_$(FLOW_GRADE))
 # FLOW_SPARES = 1 adds a grade's spare cells after global placement.
 FLOW_SPARES ?=
 
+# CLOCK_GATE_CELL gives a grade's slice inferred clock gates of that cell,
+# on banks of at least CLOCK_GATE_MIN_BITS registers that share an enable.
+CLOCK_GATE_CELL     ?=
+CLOCK_GATE_MIN_BITS ?=
+
 export THREADS PLATFORM_DIR LIB_SLOW LIB_EQUIV SRAM_LIB SRAM_LEF TECH_LEF CELL_LEFS
 export DONT_USE_CELLS SLICE_LIB RTL_FILES FLOW_GRADE FLOW_PINS_BUILD FLOW_SPARES
+export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS
 
 # ============================================================================
 # Stages
@@ -101,7 +107,7 @@ define stage
 	fi
 endef
 
-KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))$(if $(FLOW_SPARES), spares)
+KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))$(if $(FLOW_SPARES), spares)$(if $(CLOCK_GATE_CELL), gates $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
 
 # The top repairs its last limit and slack misses on the routed database
 # before the fill. Release 2.1's top first tunes the stations' clocks again
@@ -553,27 +559,29 @@ grade-tables:
 	  --families "2.0 finished, 833 ps=$(grade_slice)/finish/families_slow.rpt"
 
 # ----------------------------------------------------------------------------
-# Checksums of 1.0, 1.1 and 2.0
+# Checksums of 1.0 to 2.1
 # ----------------------------------------------------------------------------
 
-# The results of every stage of 1.0, 1.1 and 2.0, listed with their
+# The results of every stage of 1.0, 1.1, 2.0 and 2.1, listed with their
 # checksums, and compared with an earlier list (CHECKSUMS_COMPARE), by
-# default the one in runs/ written from the build of 2.0's release run, so
+# default the one in runs/ written from the build of 2.1's release run, so
 # that a release run shows that later releases left the earlier ones byte
 # for byte as they were. GDS files carry their write time and are not
 # compared.
-CHECKSUM_FOLDERS := $(foreach stage,synth floorplan place cts route finish views,mxq_slice/$(stage)) \
+CHECKSUM_FOLDERS  = $(foreach stage,synth floorplan place cts route finish views,mxq_slice/$(stage)) \
                     $(foreach stage,synth floorplan place cts route eco finish,rona_mxq/$(stage)) \
                     eco1/mxq_slice/synth eco1/mxq_slice/eco eco1/mxq_slice/finish eco1/mxq_slice/views \
                     eco1/rona_mxq/finish \
                     $(foreach stage,synth floorplan place cts route finish views views/balance,g$(GRADE_ID)/mxq_slice/$(stage)) \
-                    $(foreach stage,synth floorplan place cts route eco finish,g$(GRADE_ID)/rona_mxq/$(stage))
-CHECKSUMS_COMPARE ?= runs/checksums_1_0_to_2_0.csv
+                    $(foreach stage,synth floorplan place cts route eco finish,g$(GRADE_ID)/rona_mxq/$(stage)) \
+                    $(foreach stage,synth floorplan place cts route finish views views/balance,g$(SPARE_ID)/mxq_slice/$(stage)) \
+                    $(foreach stage,synth floorplan place cts route tune eco finish,g$(SPARE_ID)/rona_mxq/$(stage))
+CHECKSUMS_COMPARE ?= runs/checksums_1_0_to_2_1.csv
 
 .PHONY: checksums
 checksums:
 	@$(PYTHON) scripts/stage_checksums.py --build $(BUILD) $(foreach folder,$(CHECKSUM_FOLDERS),--folder $(folder)) \
-	  --csv $(BUILD)/checksums.csv --label "releases 1.0, 1.1 and 2.0 at commit $(handoff_commit)" \
+	  --csv $(BUILD)/checksums.csv --label "releases 1.0, 1.1, 2.0 and 2.1 at commit $(handoff_commit)" \
 	  $(if $(CHECKSUMS_COMPARE),--compare $(CHECKSUMS_COMPARE))
 
 # ============================================================================
@@ -724,12 +732,118 @@ $(STATION_STAGES_DIR)/%.csv:
 	  $(call flow_script_cmd,flow/rona_mxq/station_report.tcl,$(@:.csv=.log)) \
 	  || { echo "station report $*: failed, see $(@:.csv=.log)"; exit 1; }
 
+# ----------------------------------------------------------------------------
+# Power by class and unit
+# ----------------------------------------------------------------------------
+
+# The sign-off power of 2.1 by class and by unit, from the sign-off runs of
+# both levels and the finished netlists in POWER_SPLIT_BUILD. With
+# POWER_SPLIT_TRIAL naming a slice netlist with inferred clock gates, the
+# enable banks are measured too. The tables and an .rst fragment go to
+# POWER_SPLIT_OUT.
+POWER_SPLIT_SLICE ?= $(SIGNOFF_DIR)/mxq_slice_$(SPARE_ID)
+POWER_SPLIT_TOP   ?= $(SIGNOFF_DIR)/rona_mxq_$(SPARE_ID)
+POWER_SPLIT_BUILD ?= $(SPARE_BUILD)
+POWER_SPLIT_OUT   ?= $(SPARE_BUILD)/checks/power_split
+POWER_SPLIT_TRIAL ?=
+
+.PHONY: power-split
+power-split:
+	@$(PYTHON) scripts/power_split.py --slice $(POWER_SPLIT_SLICE) \
+	  $(if $(POWER_SPLIT_TOP),--top $(POWER_SPLIT_TOP)) --build $(POWER_SPLIT_BUILD) \
+	  $(if $(POWER_SPLIT_TRIAL),--trial $(POWER_SPLIT_TRIAL)) --out $(POWER_SPLIT_OUT) \
+	  --release 2.1 --sta $(STA) --threads $(THREADS)
+
+# ============================================================================
+# Release 2.2: the 1,200 MHz grade at lower power
+# ============================================================================
+
+# Release 2.2 lays out 2.1 again, spare cells and tune stage included, with
+# the slice's enable registers behind inferred clock gates. It is built in a
+# folder of its own, so 2.1 keeps its results. The grade frees one gate cell
+# in a don't-use list of its own, so that the settings of the earlier
+# releases stay as they are. With ICGx1 the tree clocked some input
+# registers 45 ps from the mean at slow, over sign-off's 41.65, and with
+# ICGx3 57 ps; with ICGx2 18 ps (run r21).
+POWER_ID    := $(GRADE_ID)lp
+POWER_BUILD := $(BUILD)/g$(POWER_ID)
+
+POWER_GATE_CELL     := ICGx2_ASAP7_75t_R
+POWER_GATE_MIN_BITS := 16
+POWER_DONT_USE      := $(filter-out ICG*,$(DONT_USE_CELLS)) ICGx1* ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL \
+                       ICGx2p67DC* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+power_slice := $(POWER_BUILD)/mxq_slice
+power_top   := $(POWER_BUILD)/rona_mxq
+
+.PHONY: g1200lp-synth g1200lp-slice g1200lp-top g1200lp-layout g1200lp-stage g1200lp-equiv
+
+power_make = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) FLOW_GRADE=$(GRADE_ID) FLOW_SPARES=1 \
+             VT='$(GRADE_VT)' DONT_USE_CELLS='$(POWER_DONT_USE)' \
+             CLOCK_GATE_CELL=$(POWER_GATE_CELL) CLOCK_GATE_MIN_BITS=$(POWER_GATE_MIN_BITS) \
+             FLOW_PINS_BUILD=$(abspath $(BUILD)) \
+             RTL_FILES='$$(sort $$(wildcard $(GRADE_SRC)/rtl/*.sv))' \
+             MODEL_FILES='$$(sort $$(wildcard $(GRADE_SRC)/model/*.v $(GRADE_SRC)/model/*.sv))'
+
+g1200lp-synth: g1200-src
+	@$(power_make) synth
+
+g1200lp-slice: g1200-src floorplan-slice
+	@$(power_make) finish-slice
+
+g1200lp-top: g1200lp-slice floorplan-top
+	@$(power_make) finish-top
+
+g1200lp-layout: g1200lp-top
+
+# Through a given stage, such as POWER_STAGE=place-slice
+POWER_STAGE ?= place-slice
+g1200lp-stage: g1200-src floorplan-slice
+	@$(power_make) $(POWER_STAGE)
+
+g1200lp-equiv: g1200lp-synth
+	@$(power_make) equiv LEVEL=$(LEVEL)
+
+# ----------------------------------------------------------------------------
+# Own checks of 2.2
+# ----------------------------------------------------------------------------
+
+# The checks of 2.1, pointed at 2.2's layouts and sign-off reports
+power_check_vars = FLOW_GRADE=$(GRADE_ID) SOURCE_DIR=$(GRADE_SRC) BENCH_DESIGN=designs/rona_mxq_$(GRADE_ID).json \
+                   BENCH_PERIOD_NS=0.833 SLICE_BUILD=$(power_slice) TOP_BUILD=$(power_top) \
+                   CHECK_DIR=$(POWER_BUILD)/checks \
+                   SLICE_REPORT=$(SIGNOFF_DIR)/mxq_slice_$(POWER_ID)/report.json \
+                   TOP_REPORT=$(SIGNOFF_DIR)/rona_mxq_$(POWER_ID)/report.json \
+                   LATENCY_NETLIST_DIR=$(POWER_BUILD)/latency_netlist HANDOFF_DIR=$(POWER_BUILD)/handoff
+
+.PHONY: check-all-g1200lp check-flat-g1200lp check-spares-g1200lp check-views-g1200lp
+
+check-all-g1200lp: g1200-src
+	@status=0; \
+	$(MAKE) --no-print-directory check-all $(power_check_vars) || status=1; \
+	$(MAKE) --no-print-directory check-spares $(power_check_vars) || status=1; \
+	$(MAKE) --no-print-directory check-views-g1200lp || status=1; \
+	exit $$status
+
+check-flat-g1200lp:
+	@$(MAKE) --no-print-directory check-flat $(power_check_vars)
+
+check-spares-g1200lp:
+	@$(MAKE) --no-print-directory check-spares $(power_check_vars)
+
+# Port timing of 2.2's slice views against 2.1's, at the port budgets' load
+check-views-g1200lp:
+	@mkdir -p $(POWER_BUILD)/checks
+	@$(PYTHON) scripts/compare_views.py --before $(spare_slice)/views --after $(power_slice)/views \
+	  --corner slow --corner typical --corner fast --slew 20 --load 11 --rst $(POWER_BUILD)/checks/views.rst
+
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 .PHONY: layout signoff signoff-slice signoff-top signoff-eco1-slice signoff-eco1-top
 .PHONY: signoff-g1200-slice signoff-g1200-top signoff-g1200sp-slice signoff-g1200sp-top
+.PHONY: signoff-g1200lp-slice signoff-g1200lp-top
 
 SIGNOFF_JOBS ?= 8
 
@@ -760,6 +874,12 @@ signoff-g1200sp-slice: g1200sp-slice
 
 signoff-g1200sp-top: g1200sp-top
 	signoff run signoff/rona_mxq_$(SPARE_ID).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-g1200lp-slice: g1200lp-slice
+	signoff run signoff/mxq_slice_$(POWER_ID).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-g1200lp-top: g1200lp-top
+	signoff run signoff/rona_mxq_$(POWER_ID).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The four releases from their sources to GDS, the eight sign-off runs and
 # the project's own checks of each release, in four phases:

@@ -54,9 +54,42 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gates that synthesis inferred come with their test enable tied low.
+# Shift must clock every flop behind them, so it joins scan_en, and a tie
+# cell left without loads goes.
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if {$test_net eq $enable_net} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $enable_net
+  incr gates_joined
+  if {$test_net ne "NULL" && $test_net ne ""} {
+    set loads 0
+    foreach iterm [$test_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$test_net getBTerms]] == 0} {
+      foreach iterm [$test_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $test_net
+    }
+  }
+}
+
 global_connect
 
 puts "scan swap: $swapped flops replaced, [llength $unscanned] storage cells without a scan twin"
+puts "scan swap: $gates_joined clock gates' test enables joined to scan_en"
 foreach item $unscanned {
   puts "  not scanned: $item"
 }
