@@ -81,9 +81,13 @@ FLOW_SPARES ?=
 CLOCK_GATE_CELL     ?=
 CLOCK_GATE_MIN_BITS ?=
 
+# FLOW_TUNE_LEAVES = 1 lets the tune stage change the drivers of station
+# leaves that have no delay cell.
+FLOW_TUNE_LEAVES ?=
+
 export THREADS PLATFORM_DIR LIB_SLOW LIB_EQUIV SRAM_LIB SRAM_LEF TECH_LEF CELL_LEFS
 export DONT_USE_CELLS SLICE_LIB RTL_FILES FLOW_GRADE FLOW_PINS_BUILD FLOW_SPARES
-export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS
+export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS FLOW_TUNE_LEAVES
 
 # ============================================================================
 # Stages
@@ -107,7 +111,7 @@ define stage
 	fi
 endef
 
-KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))$(if $(FLOW_SPARES), spares)$(if $(CLOCK_GATE_CELL), gates $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
+KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))$(if $(FLOW_SPARES), spares)$(if $(CLOCK_GATE_CELL), gates $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))$(if $(FLOW_TUNE_LEAVES), leaves)
 
 # The top repairs its last limit and slack misses on the routed database
 # before the fill. Release 2.1's top first tunes the stations' clocks again
@@ -736,8 +740,8 @@ $(STATION_STAGES_DIR)/%.csv:
 # Power by class and unit
 # ----------------------------------------------------------------------------
 
-# The sign-off power of 2.1 by class and by unit, from the sign-off runs of
-# both levels and the finished netlists in POWER_SPLIT_BUILD. With
+# The sign-off power of a release (2.1 by default) by class and by unit,
+# from the sign-off runs of both levels and the finished netlists in POWER_SPLIT_BUILD. With
 # POWER_SPLIT_TRIAL naming a slice netlist with inferred clock gates, the
 # enable banks are measured too. The tables and an .rst fragment go to
 # POWER_SPLIT_OUT.
@@ -746,13 +750,14 @@ POWER_SPLIT_TOP   ?= $(SIGNOFF_DIR)/rona_mxq_$(SPARE_ID)
 POWER_SPLIT_BUILD ?= $(SPARE_BUILD)
 POWER_SPLIT_OUT   ?= $(SPARE_BUILD)/checks/power_split
 POWER_SPLIT_TRIAL ?=
+POWER_SPLIT_RELEASE ?= 2.1
 
 .PHONY: power-split
 power-split:
 	@$(PYTHON) scripts/power_split.py --slice $(POWER_SPLIT_SLICE) \
 	  $(if $(POWER_SPLIT_TOP),--top $(POWER_SPLIT_TOP)) --build $(POWER_SPLIT_BUILD) \
 	  $(if $(POWER_SPLIT_TRIAL),--trial $(POWER_SPLIT_TRIAL)) --out $(POWER_SPLIT_OUT) \
-	  --release 2.1 --sta $(STA) --threads $(THREADS)
+	  --release $(POWER_SPLIT_RELEASE) --sta $(STA) --threads $(THREADS)
 
 # ============================================================================
 # Release 2.2: the 1,200 MHz grade at lower power
@@ -778,7 +783,7 @@ power_top   := $(POWER_BUILD)/rona_mxq
 
 .PHONY: g1200lp-synth g1200lp-slice g1200lp-top g1200lp-layout g1200lp-stage g1200lp-equiv
 
-power_make = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) FLOW_GRADE=$(GRADE_ID) FLOW_SPARES=1 \
+power_make = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) FLOW_GRADE=$(GRADE_ID) FLOW_SPARES=1 FLOW_TUNE_LEAVES=1 \
              VT='$(GRADE_VT)' DONT_USE_CELLS='$(POWER_DONT_USE)' \
              CLOCK_GATE_CELL=$(POWER_GATE_CELL) CLOCK_GATE_MIN_BITS=$(POWER_GATE_MIN_BITS) \
              FLOW_PINS_BUILD=$(abspath $(BUILD)) \
@@ -881,18 +886,18 @@ signoff-g1200lp-slice: g1200lp-slice
 signoff-g1200lp-top: g1200lp-top
 	signoff run signoff/rona_mxq_$(POWER_ID).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# The four releases from their sources to GDS, the eight sign-off runs and
+# The five releases from their sources to GDS, the ten sign-off runs and
 # the project's own checks of each release, in four phases:
 #
 #   1. the layouts: 1.0 first, since the ECO of 1.1 starts from its routed
-#      layouts and the grade takes its pins, then 1.1, 2.0 and 2.1;
-#   2. the four slices' sign-off runs side by side, SIGNOFF_SIDE_JOBS jobs
+#      layouts and the grade takes its pins, then 1.1, 2.0, 2.1 and 2.2;
+#   2. the five slices' sign-off runs side by side, SIGNOFF_SIDE_JOBS jobs
 #      each (each writes its own folder);
-#   3. the four tops' sign-off runs one after another, each after its
+#   3. the five tops' sign-off runs one after another, each after its
 #      slice's report; side by side, with other runs, one was stopped for
 #      want of memory in a trial;
-#   4. the own checks of the four releases side by side, each in its own
-#      check folder, and the checksums of 1.0's, 1.1's and 2.0's results.
+#   4. the own checks of the five releases side by side, each in its own
+#      check folder, and the checksums of the results of 1.0 to 2.1.
 #
 # The output of the runs side by side goes to logs in $(SIGNOFF_LOGS) and is
 # printed once they end. A failure of one run does not stop the others, and
@@ -916,23 +921,27 @@ signoff:
 	$(MAKE) --no-print-directory eco1-layout || status=1; \
 	$(MAKE) --no-print-directory g1200-layout || status=1; \
 	$(MAKE) --no-print-directory g1200sp-layout || status=1; \
+	$(MAKE) --no-print-directory g1200lp-layout || status=1; \
 	$(MAKE) --no-print-directory $(BUILD)/venv/bin/pytest || status=1; \
 	$(call side_by_side,mxq_slice,signoff run signoff/mxq_slice.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
 	$(call side_by_side,mxq_slice_eco1,signoff run signoff/mxq_slice_eco1.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
 	$(call side_by_side,mxq_slice_1200,signoff run signoff/mxq_slice_1200.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
 	$(call side_by_side,mxq_slice_1200sp,signoff run signoff/mxq_slice_1200sp.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
+	$(call side_by_side,mxq_slice_1200lp,signoff run signoff/mxq_slice_1200lp.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS)) \
 	wait; \
-	$(call print_side_by_side,mxq_slice mxq_slice_eco1 mxq_slice_1200 mxq_slice_1200sp); \
+	$(call print_side_by_side,mxq_slice mxq_slice_eco1 mxq_slice_1200 mxq_slice_1200sp mxq_slice_1200lp); \
 	signoff run signoff/rona_mxq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rona_mxq_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rona_mxq_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/rona_mxq_1200sp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rona_mxq_1200lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(call side_by_side,check-all,$(MAKE) --no-print-directory check-all) \
 	$(call side_by_side,check-all-eco1,$(MAKE) --no-print-directory check-all-eco1) \
 	$(call side_by_side,check-all-g1200,$(MAKE) --no-print-directory check-all-g1200) \
 	$(call side_by_side,check-all-g1200sp,$(MAKE) --no-print-directory check-all-g1200sp) \
+	$(call side_by_side,check-all-g1200lp,$(MAKE) --no-print-directory check-all-g1200lp) \
 	wait; \
-	$(call print_side_by_side,check-all check-all-eco1 check-all-g1200 check-all-g1200sp); \
+	$(call print_side_by_side,check-all check-all-eco1 check-all-g1200 check-all-g1200sp check-all-g1200lp); \
 	$(MAKE) --no-print-directory checksums || status=1; \
 	exit $$status
 
@@ -944,7 +953,8 @@ signoff:
 # timing check has passed. HANDOFF_RUN names the run in the manifest, and
 # RELEASE the release: 1.1 by default, in the ECO's build folder, or 1.0;
 # GRADE=1200 takes release 2.0, the 1,200 MHz grade, in its build folder,
-# and RELEASE=2.1 the grade with spare cells.
+# RELEASE=2.1 the grade with spare cells and RELEASE=2.2 the grade at lower
+# power.
 GRADE           ?=
 RELEASE         ?= $(if $(filter $(GRADE_ID),$(GRADE)),2.0,1.1)
 HANDOFF_DIR     ?= $(BUILD)/handoff
@@ -973,17 +983,19 @@ handoff_layout_1.0 := finish-slice finish-top
 handoff_layout_1.1 := eco1-layout
 handoff_layout_2.0 := g1200-layout
 handoff_layout_2.1 := g1200sp-layout
+handoff_layout_2.2 := g1200lp-layout
 handoff_vars_1.0   :=
 handoff_vars_1.1    = $(eco_check_vars)
 handoff_vars_2.0    = $(grade_check_vars)
 handoff_vars_2.1    = $(spare_check_vars)
+handoff_vars_2.2    = $(power_check_vars)
 
 # A grade's functional constraints, copied into the hand-off under the
 # level's usual name; $(1) level
 handoff_func_sdc = constraints/$(1)$(grade_suffix).func.sdc
 
 handoff: $(handoff_layout_$(RELEASE))
-	@test -n "$(handoff_layout_$(RELEASE))" || { echo "handoff: RELEASE must be 1.0, 1.1, 2.0 (GRADE=$(GRADE_ID)) or 2.1, not '$(RELEASE)'"; exit 1; }
+	@test -n "$(handoff_layout_$(RELEASE))" || { echo "handoff: RELEASE must be 1.0, 1.1, 2.0 (GRADE=$(GRADE_ID)), 2.1 or 2.2, not '$(RELEASE)'"; exit 1; }
 	@test -z "$(GRADE)" -o "$(GRADE)" = "$(GRADE_ID)" || { echo "handoff: GRADE must be $(GRADE_ID) or empty, not '$(GRADE)'"; exit 1; }
 	@$(handoff_make) handoff-release $(handoff_vars_$(RELEASE))
 

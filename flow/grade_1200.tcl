@@ -229,6 +229,16 @@ set station_pair_buffer    BUFx4_ASAP7_75t_R
 set station_pair_delays    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set station_clock_max_slew 60.0
 
+# Release 2.2's top (FLOW_TUNE_LEAVES = 1) read 34.5 ps at slow after the
+# route from a station register on a leaf that the tuning after the tree
+# had left without a delay cell, which the tune stage's swaps could not
+# reach (run r21). Its tune stage tries the drivers of such leaves as well.
+set station_leaf_cells {}
+if {[flow_env FLOW_TUNE_LEAVES 0]} {
+  set station_leaf_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                          BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+}
+
 proc station_clocks_tuned {} {
   global station_clock_cells station_clock_corners station_clock_max_slew report_dir flow_root
   global station_pair_buffer station_pair_delays

@@ -22,6 +22,9 @@
 # and takes the delay cells of STATION_PAIR_DELAYS; any other takes those of
 # STATION_CELLS.
 #
+# Where STATION_LEAF_CELLS names cells, the driver of every leaf that clocks
+# station registers without a delay cell is tried with each of them too.
+#
 # FLOW_OUT names the CSV file of the candidates; beside it, with _latency
 # before .csv, the latency of every station register under the assignment,
 # and with _registers, the registers below each cell.
@@ -41,6 +44,7 @@ source [file join $flow_root flow rona_mxq station_clocks.tcl]
 
 set cells       [regexp -all -inline {\S+} $::env(STATION_CELLS)]
 set pair_delays [regexp -all -inline {\S+} $::env(STATION_PAIR_DELAYS)]
+set leaf_cells  [regexp -all -inline {\S+} [flow_env STATION_LEAF_CELLS ""]]
 
 proc read_rows {file} {
   set rows {}
@@ -210,6 +214,49 @@ foreach inst [get_cells station_clock_delay*] {
   set_dont_touch $inst
   incr count
 }
+# With STATION_LEAF_CELLS, the driver of each leaf that clocks station
+# registers with no delay cell between takes each of those cells in turn.
+set leaves 0
+if {[llength $leaf_cells]} {
+  foreach pin $station_pins {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set inst [get_cells -of_objects $driver]
+      if {[regexp {^BUF} [get_property $inst ref_name]] && ![string match station_clock_delay* [get_full_name $inst]]} {
+        set bare([get_full_name $inst]) $inst
+      }
+    }
+  }
+  foreach name [lsort -dictionary [array names bare]] {
+    set inst $bare($name)
+    set pins [clock_pins_below $inst]
+    foreach pin $pins {
+      puts $map "$name,[get_full_name [get_property $pin instance]]"
+    }
+    set driver [driver_of $inst]
+    set around [expr {$driver eq "" ? $pins : [clock_pins_below $driver]}]
+    set master [get_property $inst ref_name]
+    set choices $leaf_cells
+    if {$master ni $choices} {
+      set choices [concat [list $master] $choices]
+    }
+    set touch [[[ord::get_db_block] findInst $name] isDoNotTouch]
+    if {$touch} {
+      unset_dont_touch $inst
+    }
+    foreach candidate $choices {
+      replace_cell $inst $candidate
+      puts $stream [format "%s,%s,%s,%s,%.2f,%.2f,%.2f,%d" $corner $name $master $candidate \
+                      [station_latency $pins] [station_slew $pins] [worst_pair $around] [llength $around]]
+    }
+    replace_cell $inst $master
+    if {$touch} {
+      set_dont_touch $inst
+    }
+    incr leaves
+  }
+}
+
 close $stream
 close $map
-puts "station trial at $corner: $count delay cells tried, $assigned assigned first"
+puts "station trial at $corner: $count delay cells and $leaves leaf drivers tried, $assigned assigned first"

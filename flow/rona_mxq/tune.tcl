@@ -107,7 +107,7 @@ proc tune_run {jobs} {
 # (cell -> master in the session), tune_latency (corner,register -> latency)
 # and tune_below (cell -> registers).
 proc tune_trials {pass label assign_file} {
-  global tune_corners tune_root report_dir flow_root station_clock_cells station_pair_delays
+  global tune_corners tune_root report_dir flow_root station_clock_cells station_pair_delays station_leaf_cells
   global tune_trial tune_context tune_latency tune_below
   set jobs {}
   foreach corner $tune_corners {
@@ -118,7 +118,8 @@ proc tune_trials {pass label assign_file} {
     }
     set command [list env FLOW_CORNERS=$corner FLOW_IN=[file join $report_dir station_trial.odb] FLOW_OUT=$csv \
                    STATION_SPEF=$tune_root.spef STATION_CELLS=$station_clock_cells \
-                   STATION_PAIR_DELAYS=$station_pair_delays STATION_ASSIGN=$assign_file \
+                   STATION_PAIR_DELAYS=$station_pair_delays STATION_LEAF_CELLS=$station_leaf_cells \
+                   STATION_ASSIGN=$assign_file \
                    STATION_PAIRS=[file join $report_dir station_pairs_${pass}_$corner.csv] STATION_BASE=$base \
                    [info nameofexecutable] -no_init -threads 2 -exit \
                    [file join $flow_root flow rona_mxq station_trial.tcl]]
@@ -497,20 +498,27 @@ for {set pass 1} {1} {incr pass} {
   array unset choice
   array unset port_driver
   set stations 0
+  set leaf_drivers 0
   foreach {cell master} $assignment {
     set present [get_property [get_cells $cell] ref_name]
     if {$master ne $present} {
       set choice($cell) $master
       set tune_present($cell) $present
-      if {![string match station_clock_delay* $cell]} {
-        set port_driver($cell) 1
-      } else {
+      if {[string match station_clock_delay* $cell]} {
         incr stations
+      } elseif {[info exists tune_below($cell)]} {
+        set port_driver($cell) 1
+        incr leaf_drivers
+      } else {
+        set port_driver($cell) 1
       }
     }
   }
   puts $log [format "pass %d: %d delay cells and %d port leaf drivers change, %d port leaves take a buffer; in the trials worst pair %.1f ps, port registers %.1f ps from the mean" \
-               $pass $stations [array size port_driver] [llength $inserts] $predicted $predicted_port]
+               $pass $stations [expr {[array size port_driver] - $leaf_drivers}] [llength $inserts] $predicted $predicted_port]
+  if {$leaf_drivers} {
+    puts $log "pass $pass: $leaf_drivers drivers of station leaves without a delay cell change"
+  }
   if {[array size choice] == 0 && [llength $inserts] == 0} {
     break
   }
@@ -519,7 +527,7 @@ for {set pass 1} {1} {incr pass} {
   array unset changed
   array set changed {}
   foreach cell [lsort [array names choice]] {
-    if {[info exists port_driver($cell)]} {
+    if {[info exists port_driver($cell)] && ![[$block findInst $cell] isDoNotTouch]} {
       replace_cell [get_cells $cell] $choice($cell)
     } else {
       unset_dont_touch [get_cells $cell]
