@@ -82,12 +82,14 @@ CLOCK_GATE_CELL     ?=
 CLOCK_GATE_MIN_BITS ?=
 
 # FLOW_TUNE_LEAVES = 1 lets the tune stage change the drivers of station
-# leaves that have no delay cell.
-FLOW_TUNE_LEAVES ?=
+# leaves that have no delay cell, and FLOW_BUDGET_REPAIR = 1 lets the top's
+# ECO stage grow the cells behind slice outputs near their budget.
+FLOW_TUNE_LEAVES   ?=
+FLOW_BUDGET_REPAIR ?=
 
 export THREADS PLATFORM_DIR LIB_SLOW LIB_EQUIV SRAM_LIB SRAM_LEF TECH_LEF CELL_LEFS
 export DONT_USE_CELLS SLICE_LIB RTL_FILES FLOW_GRADE FLOW_PINS_BUILD FLOW_SPARES
-export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS FLOW_TUNE_LEAVES
+export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS FLOW_TUNE_LEAVES FLOW_BUDGET_REPAIR
 
 # ============================================================================
 # Stages
@@ -111,7 +113,7 @@ define stage
 	fi
 endef
 
-KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))$(if $(FLOW_SPARES), spares)$(if $(CLOCK_GATE_CELL), gates $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))$(if $(FLOW_TUNE_LEAVES), leaves)
+KIT_SETTINGS = $(PLATFORM_DIR) $(VT) $(SRAM_LIB) $(DONT_USE_CELLS)$(if $(FLOW_GRADE), grade $(FLOW_GRADE))$(if $(FLOW_SPARES), spares)$(if $(CLOCK_GATE_CELL), gates $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))$(if $(FLOW_TUNE_LEAVES), leaves)$(if $(FLOW_BUDGET_REPAIR), budgets)
 
 # The top repairs its last limit and slack misses on the routed database
 # before the fill. Release 2.1's top first tunes the stations' clocks again
@@ -759,6 +761,25 @@ power-split:
 	  $(if $(POWER_SPLIT_TRIAL),--trial $(POWER_SPLIT_TRIAL)) --out $(POWER_SPLIT_OUT) \
 	  --release $(POWER_SPLIT_RELEASE) --sta $(STA) --threads $(THREADS)
 
+# The tables of doc/power.rst from the sign-off reports and builds of 2.1
+# and 2.2 and the power split of each (POWER_SPLIT_21, POWER_SPLIT_22).
+# POWER_DOC_RUN names the run and commit of the build.
+POWER_DOC      ?= doc/power.rst
+POWER_DOC_RUN  ?=
+POWER_SPLIT_21 ?=
+POWER_SPLIT_22 ?=
+
+.PHONY: power-tables
+power-tables:
+	@test -n "$(POWER_DOC_RUN)" || { echo "power-tables: POWER_DOC_RUN must name the run"; exit 1; }
+	@test -n "$(POWER_SPLIT_21)" -a -n "$(POWER_SPLIT_22)" || { echo "power-tables: POWER_SPLIT_21 and POWER_SPLIT_22 must be set"; exit 1; }
+	@$(PYTHON) scripts/power_tables.py --doc $(POWER_DOC) --run "$(POWER_DOC_RUN)" \
+	  $(foreach level,mxq_slice rona_mxq, \
+	    --report "$(level), 2.1=$(SIGNOFF_DIR)/$(level)_$(SPARE_ID)/report.json" \
+	    --report "$(level), 2.2=$(SIGNOFF_DIR)/$(level)_$(POWER_ID)/report.json") \
+	  --build "2.1=$(SPARE_BUILD)" --build "2.2=$(POWER_BUILD)" \
+	  --split "2.1=$(POWER_SPLIT_21)" --split "2.2=$(POWER_SPLIT_22)"
+
 # ============================================================================
 # Release 2.2: the 1,200 MHz grade at lower power
 # ============================================================================
@@ -783,7 +804,7 @@ power_top   := $(POWER_BUILD)/rona_mxq
 
 .PHONY: g1200lp-synth g1200lp-slice g1200lp-top g1200lp-layout g1200lp-stage g1200lp-equiv
 
-power_make = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) FLOW_GRADE=$(GRADE_ID) FLOW_SPARES=1 FLOW_TUNE_LEAVES=1 \
+power_make = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) FLOW_GRADE=$(GRADE_ID) FLOW_SPARES=1 FLOW_TUNE_LEAVES=1 FLOW_BUDGET_REPAIR=1 \
              VT='$(GRADE_VT)' DONT_USE_CELLS='$(POWER_DONT_USE)' \
              CLOCK_GATE_CELL=$(POWER_GATE_CELL) CLOCK_GATE_MIN_BITS=$(POWER_GATE_MIN_BITS) \
              FLOW_PINS_BUILD=$(abspath $(BUILD)) \

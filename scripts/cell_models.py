@@ -25,6 +25,10 @@ MODELS = {"ICGx1_ASAP7_75t_R": "model/ICGx1_ASAP7_75t_R.v",
           "fakeregfile_128x64": "model/fakeregfile_128x64.v"}
 ROOT = Path(__file__).resolve().parent.parent
 
+# The other sizes of the clock gate share the function of the project's
+# model, which is written again under each size's name.
+CLOCK_GATE = re.compile(r"^ICGx\d+(p\d+DC|DC)?_ASAP7_75t_(R|L|SL)$")
+
 
 class ModelError(Exception):
     pass
@@ -69,13 +73,20 @@ def write_models(work, netlists, platform):
         used |= set(re.findall(r"^\s*(\w+)\s+\S+\s*\(", text, re.M))
         modules |= set(re.findall(r"^module (\w+)", text, re.M))
     stubs = []
+    gates = []
+    gate_model = (ROOT / MODELS["ICGx1_ASAP7_75t_R"]).read_text()
     for cell in sorted(used - defined - modules - {"module"}):
         if PHYSICAL.match(cell):
             stubs.append(f"module {cell}();\nendmodule\n")
+        elif cell not in MODELS and CLOCK_GATE.match(cell):
+            path = work / f"{cell}.v"
+            path.write_text(gate_model.replace("ICGx1_ASAP7_75t_R", cell))
+            gates.append(path)
         elif cell not in MODELS:
             raise ModelError(f"no model for cell {cell}")
     (work / "physical.v").write_text("".join(stubs))
-    return [work / "cells.v", work / "physical.v"] + [ROOT / MODELS[cell] for cell in sorted(used & MODELS.keys())]
+    return ([work / "cells.v", work / "physical.v"] + gates
+            + [ROOT / MODELS[cell] for cell in sorted(used & MODELS.keys())])
 
 
 def platform_dir():

@@ -277,6 +277,60 @@ proc eco_repair_hold {path} {
   set_dont_use $hold_cells
 }
 
+# Slice output beyond its budget
+#
+# The flat check holds the top's part of each slice output, from the slice's
+# mean register clock to the latest required time at the pin, within the
+# slice's output budget. Here the mean is the slice's clock pin plus the
+# whole tree's mean insertion of the slice's clock report. Paths whose part
+# comes within the margin are returned for setup repair.
+proc eco_budget_paths {} {
+  global block_view_dir eco_corner budget_output_max budget_repair_margin
+  set report [file join $block_view_dir mxq_slice_clock_$eco_corner.rpt]
+  set insertion ""
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^whole tree\s+\d+\s+\S+\s+\S+\s+(\S+)} $line -> insertion]} {
+      break
+    }
+  }
+  close $stream
+  if {$insertion eq ""} {
+    error "eco: no whole tree mean in $report"
+  }
+  set period [get_property [get_clocks clk] period]
+  set stream [open $::sdc_file]
+  set sdc_text [read $stream]
+  close $stream
+  if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} $sdc_text -> uncertainty]} {
+    error "eco: no setup uncertainty in $::sdc_file"
+  }
+  set paths {}
+  foreach slice [get_cells u_slice*] {
+    set clock_pin [get_pins -of_objects $slice -filter "name == clk"]
+    set reference [expr {[get_property $clock_pin arrival_max_rise] + $insertion}]
+    foreach pin [get_pins -of_objects $slice -filter "direction == output"] {
+      set path [lindex [find_timing_paths -path_delay max -corner $eco_corner -through $pin \
+                          -group_path_count 1] 0]
+      if {$path eq ""} {
+        continue
+      }
+      foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+          set required [expr {[get_property $point arrival] + [get_property $path slack]}]
+          set outside [expr {$period + $reference - $uncertainty - $required}]
+          if {$outside > $budget_output_max - $budget_repair_margin} {
+            puts [format "eco budget %s %.1f ps outside the slice" [get_full_name $pin] $outside]
+            lappend paths $path
+          }
+          break
+        }
+      }
+    }
+  }
+  return $paths
+}
+
 # ============================================================================
 # Rounds
 # ============================================================================
@@ -312,9 +366,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                     -group_path_count 100000 -endpoint_path_count 1]
   set early_paths [find_timing_paths -path_delay min -corner $eco_corner -slack_max 0 \
                      -group_path_count 100000 -endpoint_path_count 1]
+  set budget_paths {}
+  if {$budget_repair} {
+    set budget_paths [eco_budget_paths]
+  }
   puts [format "eco round %d: %d pins near a limit, %d setup and %d hold endpoints below 0" \
           $round [llength $limit_rows] [llength $late_paths] [llength $early_paths]]
-  if {[llength $limit_rows] + [llength $late_paths] + [llength $early_paths] == 0} {
+  if {$budget_repair} {
+    puts [format "eco round %d: %d slice outputs near their budget" $round [llength $budget_paths]]
+  }
+  if {[llength $limit_rows] + [llength $late_paths] + [llength $early_paths] + [llength $budget_paths] == 0} {
     break
   }
 
@@ -346,6 +407,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   foreach path $early_paths {
     eco_repair_hold $path
+  }
+  foreach path $budget_paths {
+    eco_repair_setup $path
   }
 
   # --------------------------------------------------------------------------

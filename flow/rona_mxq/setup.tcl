@@ -110,6 +110,13 @@ proc flow_with_free_ports {script} {
 # slew or load limit as over it.
 set eco_limit_margin 0.10
 
+# With FLOW_BUDGET_REPAIR = 1 the ECO stage also grows the top's cells behind
+# each slice output whose part outside the slice comes within
+# budget_repair_margin (ps) of the slice's output budget.
+set budget_repair        [flow_env FLOW_BUDGET_REPAIR 0]
+set budget_output_max    350.0
+set budget_repair_margin 10.0
+
 # A grade may add spare cells after global placement (flow/spares.tcl).
 set spare_cells 0
 
