@@ -857,6 +857,15 @@ check-flat-g1200lp:
 check-spares-g1200lp:
 	@$(MAKE) --no-print-directory check-spares $(power_check_vars)
 
+# Each inferred gate's distance from the centre of its registers
+.PHONY: gate-places
+gate-places:
+	@mkdir -p $(POWER_BUILD)/checks
+	@GATE_DB=$(abspath $(power_slice))/finish/mxq_slice.odb GATE_OUT=$(abspath $(POWER_BUILD))/checks/gate_places.csv \
+	  $(call flow_script_cmd,scripts/gate_places.tcl,$(POWER_BUILD)/checks/gate_places.log) \
+	  || { tail -n 3 $(POWER_BUILD)/checks/gate_places.log; exit 1; }
+	@tail -n 1 $(POWER_BUILD)/checks/gate_places.log
+
 # Port timing of 2.2's slice views against 2.1's, at the port budgets' load
 check-views-g1200lp:
 	@mkdir -p $(POWER_BUILD)/checks
