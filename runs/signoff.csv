@@ -27,6 +27,20 @@ mxq_slice_1200,setup_slack_ns,0.031763
 mxq_slice_1200,synth_cells,22095
 mxq_slice_1200,timed_endpoints,22116
 mxq_slice_1200,wire_length_um,147284
+mxq_slice_1200lp,bench_cycles,2097
+mxq_slice_1200lp,bench_input_rate_pct,96.17
+mxq_slice_1200lp,cell_area_um2,3827.96
+mxq_slice_1200lp,core_area_um2,8196.53
+mxq_slice_1200lp,die_area_um2,8595.9
+mxq_slice_1200lp,excepted_endpoints,0
+mxq_slice_1200lp,exceptions,3
+mxq_slice_1200lp,hold_slack_ns,0.009498
+mxq_slice_1200lp,period_ns,0.833
+mxq_slice_1200lp,power_mw,38.8414
+mxq_slice_1200lp,setup_slack_ns,0.034262
+mxq_slice_1200lp,synth_cells,19754
+mxq_slice_1200lp,timed_endpoints,22412
+mxq_slice_1200lp,wire_length_um,143796
 mxq_slice_1200sp,bench_cycles,2097
 mxq_slice_1200sp,bench_input_rate_pct,96.17
 mxq_slice_1200sp,cell_area_um2,3976.14
@@ -85,6 +99,20 @@ rona_mxq_1200,setup_slack_ns,0.051753
 rona_mxq_1200,synth_cells,9024
 rona_mxq_1200,timed_endpoints,22512
 rona_mxq_1200,wire_length_um,637065
+rona_mxq_1200lp,bench_cycles,2097
+rona_mxq_1200lp,bench_input_rate_pct,96.17
+rona_mxq_1200lp,cell_area_um2,3228.81
+rona_mxq_1200lp,core_area_um2,99132.6
+rona_mxq_1200lp,die_area_um2,100576
+rona_mxq_1200lp,excepted_endpoints,0
+rona_mxq_1200lp,exceptions,2
+rona_mxq_1200lp,hold_slack_ns,0.004516
+rona_mxq_1200lp,period_ns,0.833
+rona_mxq_1200lp,power_mw,339.922
+rona_mxq_1200lp,setup_slack_ns,0.074223
+rona_mxq_1200lp,synth_cells,9024
+rona_mxq_1200lp,timed_endpoints,22512
+rona_mxq_1200lp,wire_length_um,637413
 rona_mxq_1200sp,bench_cycles,2097
 rona_mxq_1200sp,bench_input_rate_pct,96.17
 rona_mxq_1200sp,cell_area_um2,3227.24
