@@ -17,7 +17,10 @@ its three smaller corrections (the starting utilization, the second path
 family, the hold cells) are in the Rona-MXQ 1,200 MHz grade, sections 2, 7
 and 7.2. Rows S-1 to S-5 come from the review of the plan of release 2.1,
 the grade laid out again with spare cells (the Rona-MXQ spare cells), and
-rows S-6 and S-7 from its closure. Each
+rows S-6 and S-7 from its closure. Rows R-1 to R-4 come from the review of
+a first plan of release 2.2, a per-tile reseed made in metal, which they
+withdrew, and rows P-1 to P-5 from the review of the plan that replaced it,
+the grade at lower power (the Rona-MXQ 1,200 MHz grade, lower power). Each
 row gives the failing case, its severity, the fix or the
 reason for none, the test or run that covers it, and its state. Sections named
 in the table are those of the Rona-MXQ specification and the Rona-MXQ
@@ -414,4 +417,112 @@ interface document.
      - the release run's record item
      - closed: the rows of both levels of 2.1 were recorded in r19 (commit
        ``4f7afef``), and the release run r20 compared its figures with them
-
+   * - R-1
+     - A first plan of release 2.2 took reserved configuration bit 7 as a
+       per-tile reseed. The interface document lists bits 31:7 as reserved
+       and ignored without asking that they be written 0, and the testbench
+       writes noise into them, so a driver written to 2.1's interface could
+       set the bit and change its codes.
+     - medium
+     - The reseed option is withdrawn (R-2). A later use of a reserved bit
+       states that software must write it 0 from that release on, and the
+       testbench moves its noise off that bit.
+     - nothing now: no release uses bit 7
+     - closed: withdrawn
+   * - R-2
+     - With one reseed for every tile, element (r, c) of every tile is
+       rounded with the same random value, so the rounding errors of T tiles
+       add up coherently and their variance grows as T squared.
+     - high
+     - The option is withdrawn. Release 2.1 already loads every lane's
+       LFSR from the seed of each accepted configuration beat, so software
+       that wants replayable tiles sends one configuration beat with a seed
+       of its own ahead of every tile (integration notes, section 13.3).
+     - the integration note, and the testbench run of ``tb/replay_rate.sv``
+       (``make replay-rate``): the workload's tiles with one seeded
+       configuration beat ahead of each, checked against the model
+     - closed: 95.85% input rate against 93.75%, 134.0 cycles a tile in
+       steady state against 133.5 without the beats (run r21)
+   * - R-3
+     - A flop added in metal lengthens a slice chain, so the eight top
+       chains through it grow by one and flip their inversion, and a chip
+       DFT flow working from the last release's chain description would read
+       them wrongly.
+     - low
+     - Any metal-only fix that adds a flop gives the chain lengths and
+       inversions in its integration notes. Release 2.2 is a new layout and
+       gives its chains in the hand-off's chain reports and in the
+       integration notes (section 13.2).
+     - the scan shift check through every chain of both levels
+     - closed for 2.2: every chain of both levels flushes (run r22); open
+       as a rule for any later metal fix
+   * - R-4
+     - The clock between levels of 2.1 reads 23.3 ps at slow by flat timing
+       and 25.8 ps by the top's clock report, so a later change has 4.2 ps
+       of margin by the report, not 6.7 ps.
+     - low
+     - Every release quotes both figures at every corner and judges its
+       change against the smaller margin.
+     - the table of the clock between levels by flat timing and by the
+       clock report in the release record (run record r22) and the
+       integration notes (section 13.1)
+     - closed: 2.2 gives 29.9, 21.0 and 18.6 ps by flat timing and 21.5,
+       16.1 and 17.5 ps by the clock report at slow, typical and fast, so
+       its smaller margin is 0.1 ps, by flat timing at slow (run r21)
+   * - P-1
+     - The plan counted 8.0 mW for the four register files and 29.6 mW for
+       registers and logic, leaving out the files' access energy (1.345 pJ a
+       read or write, about 16.9 mW at 833 ps).
+     - high
+     - The power split counts the access energy, and the goals are set from
+       the pool that the levers reach: 40.0 mW for the slice and 349.2 mW
+       for the block.
+     - the power table by class and unit, 2.1 beside 2.2, from sign-off's
+       workload run (the Rona-MXQ 1,200 MHz grade, lower power, section 2;
+       ``make power-split``)
+     - closed: the register files take 24.87 mW of 2.1's 41.74 mW (16.35
+       access, 8.00 fixed, 0.52 leakage), and the pool is 16.87 mW (run
+       r21)
+   * - P-2
+     - With the top's own 29.15 mW unchanged, eight slices at a goal of
+       37.5 mW give 329.2 mW against a block goal of 327 mW.
+     - medium
+     - The block goal is eight slices at their goal plus 2.1's top, 349.2
+       mW.
+     - both goals in the same sign-off runs
+     - closed: the slice at 38.84 of 40.0 mW and the block at 339.9 of
+       349.2 mW, with the top's own cells at 29.19 mW (run r21)
+   * - P-3
+     - The RTL gating examples of the plan (a disabled axis, the stochastic
+       path) save nothing in the workload run, which enables both axes in
+       every tile and whose nearest-even tiles already hold the LFSRs.
+     - medium
+     - Both are out of the plan; levers are ranked by the analysis of the
+       locked workload.
+     - the analysis table and the enable banks' activity (section 2 and 3.1
+       of the lower-power document)
+     - closed: the block maxima's enable registers, loaded in under 1% of
+       the cycles, hold 1.99 of the 2.40 mW that gating can reach (run r21)
+   * - P-4
+     - A gate keyed to a tile's axis enable stops at the next tile's read
+       step 0 while the last tile's steps are still in the lanes and
+       packers, so a frozen field is sent and the last fields never leave.
+     - medium
+     - No axis gating. Any new read-side gate keeps the slice reset in its
+       enable (DR-1) and follows each stage's own valid.
+     - the bench's axes run and the lane-latency assertion, if such a gate
+       is ever added
+     - closed: 2.2 adds no gate to the RTL; its inferred gates follow each
+       register's own enable, proved equal to the RTL by the equivalence
+       checks
+   * - P-5
+     - The don't-use list bars ``ICG*`` and feeds the settings of every stage
+       of every release, so synthesis would infer no gate, and freeing the
+       cell there would rebuild 1.0 to 2.1.
+     - low
+     - The grade takes a don't-use list of its own that frees one gate
+       cell, ``ICGx2_ASAP7_75t_R``, and names it for gating.
+     - the checksums of 1.0 to 2.1 in the release run, and the gate count of
+       2.2's synthesis
+     - 148 inferred gates in the slice's synthesis (run r21); the
+       checksums of 1.0 to 2.1 are judged by the release run r22
