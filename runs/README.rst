@@ -71,9 +71,16 @@ r16l  ``b10a908``  mxq_slice  2.1, sign-off PASS              +24.6   0       +9
 r16l  ``b10a908``  rona_mxq   2.1, sign-off, IR fails         +34.6   0       +7.2   0         0    100,576
 r19a  ``c8473b1``  rona_mxq   2.1, flat, clock fails 34.0 ps  +19.5   0       +10.0  0         0    100,576
 r19b  ``5dab05d``  mxq_slice  2.1, sign-off PASS (record)     +24.6   0       +9.6   n/a       0    8,596
-r19b  ``5dab05d``  rona_mxq   2.1, tuned, sign-off PASS (rec) +55.4   0       +4.4   0         0    100,576
+r19b  ``5dab05d``  rona_mxq   2.1 tuned, sign-off PASS (rec)  +55.4   0       +4.4   0         0    100,576
 r20   ``5dab05d``  mxq_slice  release 2.1, sign-off PASS      +24.6   0       +9.6   n/a       0    8,596
 r20   ``5dab05d``  rona_mxq   release 2.1, sign-off PASS      +55.4   0       +4.4   0         0    100,576
+r21c  ``a6c4f77``  mxq_slice  2.2 ICGx1, port skew fails      +31.6   0       +5.9   n/a       n/a  8,596
+r21g  ``a6c4f77``  mxq_slice  2.2 ICGx2, power/clocks pass    +35.5   0       +9.8   n/a       n/a  8,596
+r21h  ``a6c4f77``  mxq_slice  2.2 ICGx3, port skew fails      +20.0   0       +2.0   n/a       n/a  8,596
+r21j  ``7c4316a``  mxq_slice  2.2, sign-off PASS (record)     +34.3   0       +9.5   n/a       0    8,596
+r21k  ``98809db``  rona_mxq   2.2, tune stage stops 34.5 ps   n/a     n/a     n/a    n/a       n/a  100,576
+r21l  ``79f8e7e``  rona_mxq   2.2, flat budget fails 353.5    +74.2   0       +4.5   0         n/a  100,576
+r21m  ``7c4316a``  rona_mxq   2.2, sign-off PASS (record)     +74.2   0       +4.5   0         0    100,576
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
@@ -142,4 +149,9 @@ The records are the files below.
   with the per-leaf tables ``r19_station_stages_before.csv`` and
   ``r19_station_stages.csv`` (written by ``scripts/station_stages.py``).
 * ``r20_release_2_1.rst`` records the release run of 2.1.
+* ``r21_power_trials.rst`` records the power analysis of 2.1 by class and
+  unit, the clock-gating trials of 2.2's slice and the trials of its top,
+  and ``checksums_1_0_to_2_1.csv`` lists the checksums of the results of 1.0
+  to 2.1 from the build of run r20, against which ``make signoff`` now
+  compares.
 
