@@ -857,6 +857,20 @@ check-flat-g1200lp:
 check-spares-g1200lp:
 	@$(MAKE) --no-print-directory check-spares $(power_check_vars)
 
+# The workload power of 2.1's and 2.2's synthesized slices, each with its
+# own sign-off run's activity, ideal clock and no wires
+.PHONY: synth-power
+synth-power:
+	@mkdir -p $(POWER_BUILD)/checks
+	@for release in $(SPARE_ID) $(POWER_ID); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) POWER_NETLIST=$(BUILD)/g$$release/mxq_slice/synth/mxq_slice.v POWER_TOP=mxq_slice \
+	  POWER_SDC=$(SIGNOFF_DIR)/mxq_slice_$$release/power/ports.sdc \
+	  POWER_ACTIVITY=$(SIGNOFF_DIR)/mxq_slice_$$release/activity/activity.tcl \
+	  POWER_OUT=$(POWER_BUILD)/checks/synth_power_$$release.txt \
+	  $(STA) -no_init -no_splash -exit scripts/synth_power.tcl || exit 1; \
+	  grep -E '^(Sequential|Combinational|Macro|Total)' $(POWER_BUILD)/checks/synth_power_$$release.txt; \
+	done
+
 # Each inferred gate's distance from the centre of its registers
 .PHONY: gate-places
 gate-places:
