@@ -491,7 +491,8 @@ interface document.
        mW.
      - both goals in the same sign-off runs
      - closed: the slice at 38.84 of 40.0 mW and the block at 339.9 of
-       349.2 mW, with the top's own cells at 29.19 mW (run r21)
+       349.2 mW, with the top's own cells at 29.19 mW, in the release run
+       r22
    * - P-3
      - The RTL gating examples of the plan (a disabled axis, the stochastic
        path) save nothing in the workload run, which enables both axes in
@@ -524,5 +525,6 @@ interface document.
        cell, ``ICGx2_ASAP7_75t_R``, and names it for gating.
      - the checksums of 1.0 to 2.1 in the release run, and the gate count of
        2.2's synthesis
-     - 148 inferred gates in the slice's synthesis (run r21); the
-       checksums of 1.0 to 2.1 are judged by the release run r22
+     - closed: 148 inferred gates in the slice's synthesis (run r21), and
+       the release run r22 found the 129 results of 1.0 to 2.1 byte for
+       byte as in the committed checksums

@@ -81,6 +81,8 @@ r21j  ``7c4316a``  mxq_slice  2.2, sign-off PASS (record)     +34.3   0       +9
 r21k  ``98809db``  rona_mxq   2.2, tune stage stops 34.5 ps   n/a     n/a     n/a    n/a       n/a  100,576
 r21l  ``79f8e7e``  rona_mxq   2.2, flat budget fails 353.5    +74.2   0       +4.5   0         n/a  100,576
 r21m  ``7c4316a``  rona_mxq   2.2, sign-off PASS (record)     +74.2   0       +4.5   0         0    100,576
+r22   ``7c4316a``  mxq_slice  release 2.2, sign-off PASS      +34.3   0       +9.5   n/a       0    8,596
+r22   ``7c4316a``  rona_mxq   release 2.2, sign-off PASS      +74.2   0       +4.5   0         0    100,576
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
@@ -154,4 +156,5 @@ The records are the files below.
   and ``checksums_1_0_to_2_1.csv`` lists the checksums of the results of 1.0
   to 2.1 from the build of run r20, against which ``make signoff`` now
   compares.
+* ``r22_release_2_2.rst`` records the release run of 2.2.
 
