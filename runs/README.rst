@@ -83,6 +83,7 @@ r21l  ``79f8e7e``  rona_mxq   2.2, flat budget fails 353.5    +74.2   0       +4
 r21m  ``7c4316a``  rona_mxq   2.2, sign-off PASS (record)     +74.2   0       +4.5   0         0    100,576
 r22   ``7c4316a``  mxq_slice  release 2.2, sign-off PASS      +34.3   0       +9.5   n/a       0    8,596
 r22   ``7c4316a``  rona_mxq   release 2.2, sign-off PASS      +74.2   0       +4.5   0         0    100,576
+r23   ``2b6561b``  rona_mxq   replay bench, 134.0 cycles      n/a     n/a     n/a    n/a       n/a  n/a
 ====  ===========  =========  ==============================  ======  ======  =====  ========  ===  =======
 
 The figures of r05b are those after the clock tree, since its global route
@@ -157,4 +158,6 @@ The records are the files below.
   to 2.1 from the build of run r20, against which ``make signoff`` now
   compares.
 * ``r22_release_2_2.rst`` records the release run of 2.2.
+* ``r23_input_rate.rst`` records the input rate of replayable tiles in
+  steady state, and what the bench's window of tiles 2 to 12 measures.
 
