@@ -88,7 +88,9 @@ interface document.
        of 8 x ``LANES`` = 64.
      - bench run test=workload (``FIGURE input_rate_pct``, goal at least
        93.75)
-     - closed: input_rate_pct 96.17 (r02b)
+     - closed: input_rate_pct 96.17 over tiles 2 to 12 of the workload
+       (r02b); 95.88% (133.5 cycles a tile in steady state; specification,
+       5.3)
    * - DR-6
      - Four banks of 8.36 x 33.6 um in one column need 134.4 um, longer than
        any side of an 8,400 um2 outline within 1:1.5 (112 um). A 2x2 group
@@ -441,8 +443,8 @@ interface document.
      - the integration note, and the testbench run of ``tb/replay_rate.sv``
        (``make replay-rate``): the workload's tiles with one seeded
        configuration beat ahead of each, checked against the model
-     - closed: 95.85% input rate against 93.75%, 134.0 cycles a tile in
-       steady state against 133.5 without the beats (run r21)
+     - closed: 95.52% input rate against 93.75% (134.0 cycles a tile with a
+       configuration beat ahead of each; run r23)
    * - R-3
      - A flop added in metal lengthens a slice chain, so the eight top
        chains through it grow by one and flip their inversion, and a chip

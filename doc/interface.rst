@@ -147,7 +147,10 @@ at least one slice has a field is sent as a beat (``out_row_valid`` or
 a field. The data and scale bits of a slice whose mask bit is 0 are undefined
 and must be ignored. A slot with no field in any slice is not sent and does
 not use a credit. All fields of one beat come from the same advance, so they
-belong to the same read step in every slice.
+belong to the same read step in every slice. The links carry no tile marker.
+A tile's beats on a link are the slots of section 5.3 in which a slice with
+that axis enabled completes a field, so the write port counts them from the
+tile's configuration, and a tile with no field on a link sends no beat there.
 
 5.2 Blocks and fields
 ---------------------
@@ -247,7 +250,9 @@ configuration beat gives its slot back when it arrives.
 Each output link has 16 credits, and every beat uses one. The block makes an
 advance only when it holds a credit on both links and takes one from each, so
 it never sends a beat without a credit. The credit of a slot that carries no
-field is kept by the block.
+field is kept by the block (specification, section 5.2). The write port may
+return a credit from the cycle that shows its beat, and its first credits
+from the first cycle that shows link-up high.
 
 6.3 Reset and link-up
 ---------------------
@@ -261,9 +266,10 @@ left reset, and high after that. The behaviour around a reset is given below.
 =========================  ===================================================
 phase                      behaviour
 =========================  ===================================================
-``rst_n`` low              ``in_valid`` is ignored, ``in_credit`` and both
-                           output valids are low, and returned output credits
-                           are ignored
+``rst_n`` low              ``in_valid`` and returned output credits are
+                           ignored, and ``in_credit`` and both output valids
+                           are low from the second cycle after ``rst_n`` is
+                           sampled low until link-up rises
 link-up low                the tile buffer drops the input credits it holds
                            and restarts at a tile boundary, so its next data
                            beat is beat 0 of a tile and every slice is back at
@@ -277,7 +283,10 @@ link-up rises              the block pulses ``in_credit`` 8 times, one per
 
 ``rst_n`` must stay low for at least 4 cycles, and any longer reset works. A
 reset of the tile buffer or of the write port alone is not supported. The
-system resets the block whenever either neighbour is reset.
+system resets the block whenever either neighbour is reset. Shift leaves
+every register undefined, so the functional inputs are don't-care while
+``scan_en`` is high, and a reset of at least 4 cycles must follow before the
+links are used.
 
 7 Where requests meet
 =====================

@@ -275,10 +275,10 @@ read only after its whole write and its scales are done and after tile n-1's
 The top counts the free beat slots of the two tile buffers (256 at reset) and
 returns a credit while a slot can be reserved and fewer than 8 credits are
 outstanding. A configuration beat gives its slot back on arrival, and
-``rd_free`` adds 128 slots. The loop from a credit to the beat it pays for is
-three cycles (credit register, the sender's turnaround of one cycle, top input
-register), so 8 credits sustain one beat per cycle with room for a slower
-sender.
+``rd_free`` adds 128 slots. A credit comes back k + 3 cycles after the last
+for a sender that sends its beat k cycles after it sees the credit (credit
+register, sender, top input register, free-slot count), so 8 credits keep one
+beat per cycle for k up to 5.
 
 5.2 Output links
 ----------------
@@ -287,9 +287,11 @@ The top makes an advance only when both output credit counters are non-zero,
 and takes one credit from each. The advance moves what already sits in the
 last read-side stage into the slice output register, so the slot that a credit
 pays for reaches the top output register five cycles later, whatever the depth
-of the lanes and packers. A slot with no field in any slice returns its credit
-at once. The loop of one credit is counted below, with the write port
-returning a credit two cycles after the beat.
+of the lanes and packers. A slot with no field in any slice sends no beat, and
+its credit is counted again when the slot reaches the top output register, so
+it pays for an advance seven cycles after the one that took it. The loop of
+one credit is counted below, with the write port returning a credit two
+cycles after the beat.
 
 =====  ===========================================================
 edge   event
@@ -332,12 +334,15 @@ total for two tiles                                              267
 The release path is the slice's ``rd_free`` register, the up station, the
 top's flow control register, the free-slot count, the credit register, the
 sender's turnaround, the top input register and the down station. Two tiles
-take 267 cycles, 133.5 a tile. A configuration beat costs one more input cycle
-and no slot, and with one every two tiles a tile takes about 134 cycles. The
-block then accepts 128 / 134 = 95.5% of the lanes' rate of 8 x ``LANES`` = 64
-elements per cycle, against the specification's 15/16 (93.75%, 136.5 cycles a
-tile). The testbench prints the figure as ``FIGURE input_rate_pct`` from a
-workload of back-to-back tiles.
+take 267 cycles, so the block accepts 95.88% (133.5 cycles a tile in steady
+state) of the lanes' rate of 8 x ``LANES`` = 64 elements per cycle, against
+the specification's 15/16 (93.75%, 136.5 cycles a tile). A configuration beat
+costs one more input cycle and no slot. For replayable tiles the rate is
+95.52% (134.0 cycles a tile with a configuration beat ahead of each; run r23
+of the run records). The testbench prints ``FIGURE input_rate_pct`` over tiles
+2 to 12 of a workload of back-to-back tiles. Tile intervals alternate between
+a short and a long one, and that window holds one more short interval than
+long ones, so its figure reads about 0.3 points above the steady state.
 
 6 Reset
 =======
@@ -596,7 +601,7 @@ slice outline        56% utilization, aspect 1:1 to 1:1.5, set from synthesis
 spine                about 56 um, 57% of M5 and M7 tracks
 static IR drop       1.0% slice and 2.0% top, 3% per rail in all
 credits              8 input, 16 per output link
-input rate           about 134 cycles a tile, 95.5% (limit 93.75%)
+input rate           95.88% (133.5 cycles a tile in steady state; limit 93.75%)
 minimum reset        4 cycles
 SLVT                 at most 35% of cells
 cells                20,700 per slice and 9,000 top (limits 50,000 and 28,000)
